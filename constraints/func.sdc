@@ -1,0 +1,75 @@
+# clocks
+create_clock -name clk -period 8.138 [get_ports clk]
+create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# functional mode holds scan shift and the reset bypass off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# clk: receive samples
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 3.3 [get_ports rx_data*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rx_data*]
+
+# clk: coefficient link
+set_input_delay {*}$core_outside -max 3.3 [get_ports coef_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports coef_ready]
+set_output_delay {*}$core_outside -max 3.3 [get_ports {coef_valid coef_data*}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {coef_valid coef_data*}]
+
+# clk: tone-generator link
+set_input_delay {*}$core_outside -max 4.1 [get_ports tone_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports tone_ready]
+set_output_delay {*}$core_outside -max 4.1 [get_ports {tone_valid tone_data*}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {tone_valid tone_data*}]
+
+# clk: pass-through bus
+set_input_delay {*}$core_outside -max 4.4 [get_ports tx_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports tx_in*]
+set_output_delay {*}$core_outside -max 4.4 [get_ports tx_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports tx_out*]
+
+# clk: scan ports, idle in this mode
+set_input_delay {*}$core_outside -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+
+# reg_clk: register port
+set register_outside [at_mean_arrival reg_clk]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$register_outside -max 8.0 $register_inputs
+set_input_delay {*}$register_outside -min 0.0 $register_inputs
+set_output_delay {*}$register_outside -max 8.0 $register_outputs
+set_output_delay {*}$register_outside -min 0.0 $register_outputs
+
+# clk and reg_clk crossings
+set crossing_bound 8.0
+
+# Request, acknowledge, tags and the core reset level cross through two-flop
+# synchronizers, and address, write data and read data are held while they
+# cross. Each direction is bounded to one core period so that the held fields
+# settle before the synchronized request samples them, and hold is not timed.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The acknowledge, its tag, the idle level and the held read data return the same way.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# resets
+set resets [get_ports {rst_n reg_rst_n}]
+
+# Both resets are asserted asynchronously and released through two-flop
+# synchronizers, so they are bounded like a crossing and have no hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

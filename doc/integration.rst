@@ -1,0 +1,104 @@
+Integration notes
+=================
+
+``iqc_engine`` is one flat hard block. It sits between the receive front end on its west side, the tone generator
+and the register fabric on its east side, the transmit path's north neighbour and the DAC interface on its south
+side. Port widths, budgets and protocols are given in the interface specification. These notes cover what the chip
+level needs besides them.
+
+Pins and edges
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ``clk``, ``rst_n``, ``rx_data``, ``coef_valid``, ``coef_ready``, ``coef_data``
+     - Metal3
+   * - east
+     - ``tone_valid``, ``tone_ready``, ``tone_data``, ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, and south of the register port ``scan_en``,
+       ``scan_mode``, ``scan_in``, ``scan_out``
+     - Metal3
+   * - north
+     - ``tx_in``
+     - Metal4
+   * - south
+     - ``tx_out``
+     - Metal4
+
+The receive pins of each chain lie on the west edge at the channel of that chain's delay line, and the
+coefficient-link pins lie beside the fit band. ``tx_in[i]`` and ``tx_out[i]`` are in the same column, bit 0 westmost,
+in the neighbours' bit order, so the bus passes straight through the block in the corridor along its east edge. The
+pin coordinates are in the LEF abstract. Signals use Metal1 to Metal5 inside the block, and the chip must route no
+signal over it on those layers.
+
+Clocks and resets
+-----------------
+
+``clk`` is the 122.88 MHz core clock and ``reg_clk`` the 50 MHz register clock, asynchronous to ``clk``. In scan
+shift both must carry the same 25 MHz tester clock in phase. ``rst_n`` and ``reg_rst_n`` are active low and may be
+asserted at any time without regard to either clock. Each is released inside the block through its own two-flop
+synchronizer, so the chip needs no synchronizer of its own. The two resets are independent, and each may be asserted
+alone. With ``scan_mode`` at 1 the synchronizers are bypassed and the resets act directly.
+
+Pass-through stage
+------------------
+
+The transmit bus crosses the block through exactly one register stage on ``clk``, which the chip's transmit latency
+budget counts on. The stage has no reset and no enable. It is placed at half the block's height, so the input and
+output sides see the same buffered wire length. The budgets are 4.4 ns outside the block on each side, counted from
+the mean clock arrival at the stage, so the north neighbour must deliver ``tx_in`` within 4.4 ns of its clock edge
+and the DAC interface must accept ``tx_out`` with 4.4 ns left for its own path. The remaining 3.488 ns of the period
+on each side, after 0.25 ns of uncertainty, is the block's own.
+
+Power
+-----
+
+The block's supply pins are its vertical TopMetal1 straps for ``VDD`` and ``VSS``, which feed horizontal Metal5
+straps and the Metal1 rails. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` connect to ``VDD`` and ``VSS!`` to ``VSS``
+inside the block. TopMetal2 belongs to the chip, which must run horizontal TopMetal2 straps of both supplies across
+the block and connect them to the TopMetal1 straps where they cross.
+
+The block's static IR-drop analysis assumes these feed points at a TopMetal2 strap pitch of 140 um, with ideal
+sources at the feed points. Within the block the drop is held to the limit of 2.5% on each rail. That limit is the
+block's share of the supply budget. The chip's own drop up to the feed points adds to it and must be budgeted at the
+chip level. A coarser TopMetal2 pitch than 140 um invalidates the block's analysis.
+
+Scan
+----
+
+Full scan has eight chains, balanced within 10%, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i.
+``scan_en`` selects shift and enables the clock gates, and ``scan_mode`` bypasses the reset synchronizers. In the
+functional mode both must be held at 0, and in the shift mode both at 1. The few register-domain flip-flops form the
+tail of one chain behind a lockup latch, and no chain ends on the first stage of a synchronizer. The spare flip-flops
+are in the chains. The chain lengths are taken from the scan insertion run.
+
+Hand-off views
+--------------
+
+The views are built by make from a clean checkout, under ``build/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - full layout of the block
+   * - LEF
+     - abstract with pins, supply straps and blockages on Metal1 to TopMetal1
+   * - Liberty
+     - timing model of the block at the slow and fast corners
+   * - netlist
+     - gate-level Verilog of the routed block
+   * - SPEF
+     - extracted parasitics of the routed block at each corner
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes with the port budgets
+
+The same views are delivered for the base revision and for the metal respin. The respin's GDS differs from the base
+only in Metal1 and the layers above it.

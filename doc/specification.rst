@@ -1,0 +1,585 @@
+Colymbus-IQC engine specification
+=================================
+
+Design
+------
+
+The engine ``iqc_engine`` fits the frequency-dependent IQ image correction of the four receive chains of a wideband
+cellular transceiver. The transmit side sends tones that are looped back into one receiver. Sliding-DFT lanes measure
+each tone and its mirror bin, the fit unit turns the measurements into 16 real filter taps for every chain and gain
+state, and the taps are written over the coefficient link into the compensator of the receive front end. The loop
+sequencer repeats measure, fit and write until the residual image is below a programmed level or an iteration limit
+is reached.
+
+The block also carries the transmit path's 256-bit sample bus from its north neighbour to the DAC interface on its
+south edge through exactly one register stage. It is one flat block on IHP SG13G2 at 122.88 MHz, with 13 SRAM macros.
+Ports, link formats, registers and the outcome of every collision are given in the interface specification.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - core clock
+     - ``clk``
+     - 8.138 ns (122.88 MHz)
+     - all datapath logic, the pass-through stage and all 13 SRAMs
+   * - register clock
+     - ``reg_clk``
+     - 20 ns (50 MHz)
+     - register-domain side of the register port, asynchronous to ``clk``
+   * - scan shift
+     - ``clk`` and ``reg_clk``
+     - 40 ns (25 MHz)
+     - both ports carry the same tester clock in phase
+
+There are two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1. Setup
+uncertainty is 0.25 ns and hold uncertainty 50 ps in both modes. Timing is signed off at the slow corner (1.08 V,
+125 C) with maximum RC and at the fast corner with minimum RC, with 5% OCV, for setup and hold in both modes.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is asserted asynchronously and released
+through its own ``reset_sync``, a two-flop synchronizer that ``scan_mode`` bypasses so that the tester drives the
+reset directly. The pass-through register has no reset, so the transmit bus keeps flowing while the engine is held
+in reset.
+
+A core reset alone stops the lanes, the fit unit and the sequencer, drops ``coef_valid`` and ``tone_valid``, loses
+pending starts and returns every register to its reset value. After its release the coefficient store is cleared to
+zero over 256 cycles before any loop or fit command can begin. The measurement banks and the delay lines keep
+whatever they held. A register reset alone drops ``reg_ack`` and abandons the handshake in progress. The register-port
+crossing is built so that neither reset can pair an old acknowledge with a new request. The interface specification
+gives the outcome at the ports of each reset alone.
+
+Clock gating uses the kit's gate with a test enable behind ``clock_gate``. There is one gate for every lane, one for
+the fit unit, one for the sequencer's idle state and one for the register file. The SRAMs are idled with their memory
+enables. All other logic runs on the ungated core clock.
+
+Units and pipeline
+------------------
+
+``iqc_pkg::LANES`` sets the number of lanes. It is 4 as planned, and 3 to 5 are legal. It is fixed once from the
+first synthesis so that the placed design comes nearest 32,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - ingest
+     - ``ingest``
+     - input register for each chain, 9-bit write pointer, freeze of each chain and its freeze pointer
+   * - delay line (x4)
+     - ``delay_line``
+     - one 512x32 two-port SRAM, port A written every cycle, port B read for the lanes and for capture reads
+   * - lane (x ``LANES``)
+     - ``sdft_lane``
+     - chain select, window difference, twiddle phase and table, four 17x12 products, four 36-bit accumulators
+   * - measurement banks
+     - ``measure_banks``
+     - eight 256x32 single-port SRAMs, result write queue, access arbiter
+   * - fit unit
+     - ``fit_unit``
+     - ratio with a shared reciprocal, residual, correlation, projection, coefficient update
+   * - coefficient store
+     - ``coef_store``
+     - one 256x16 single-port SRAM, clear after reset, link sender
+   * - loop sequencer
+     - ``loop_sequencer``
+     - start queue, sweep slots and tone link, residual test, fit and send for the active chain
+   * - register port
+     - ``reg_port``, ``reg_bridge``, ``reg_file``
+     - register-domain side, handshake crossing, core-domain registers and memory windows
+   * - pass-through
+     - ``tx_stage``
+     - 256 flip-flops, one stage, no logic and no reset
+   * - wrappers
+     - ``sram_2p_512x32``, ``sram_1p_256x32``, ``sram_1p_256x16``, ``clock_gate``, ``sync_2ff``, ``reset_sync``,
+       ``tie_low_keep``
+     - kit macros and cells
+
+Every SRAM output is registered by flip-flops placed at the macro pins with no logic in between. The two-port macro's
+clock-to-output reaches 6.9 ns of the 8.138 ns period at the slow corner in its timing model, so no logic fits behind
+it. Read data is therefore usable in the second cycle after the request is issued. All ``*_DLY`` pins of the macros
+are tied high, the BIST inputs are tied off with ``BIST_EN`` low and the bit masks are all ones.
+
+Delay line
+~~~~~~~~~~
+
+The sample written in cycle n goes to address n mod 512 on port A. In the same cycle port B reads address
+(n + 1) mod 512, which holds the sample written 511 cycles earlier. After the read register this is exactly the
+sample that lies 512 samples behind the one the lanes take in, so the lanes form the window difference without any
+further storage. Port A and port B never meet on one address, which matters because the macro has no collision
+handling. While its chain is frozen, port A of a delay line stops writing and the contents stay as they were at the
+freeze.
+
+Lane
+~~~~
+
+A lane measures one frequency of one chain in a slot of 1,024 cycles. It clears its four accumulators at the transfer
+of the slot's tone word. For the first 512 samples the subtracted sample is forced to zero, and for the next 512 the
+lane adds the difference of the new sample and the one 512 samples older. The four products of that difference with
+the twiddle are summed separately, and the tone and mirror bins are formed from the four sums at readout. The
+multipliers take two stages and each accumulator closes its add and its clear in one cycle. The bins are rounded to
+16 bits with the programmed shift and written to the banks. Slots run back to back, so a lane delivers one result
+every 1,024 cycles while the tone link is ready.
+
+Measurement banks
+~~~~~~~~~~~~~~~~~
+
+Chain c owns tone bank 2c and mirror bank 2c + 1. A result of gain state g and frequency index f is written to word
+64g + f of both banks of the chain. Lanes that finish together are written one per cycle in lane order. On each bank
+SRAM a lane result write comes first, then a fit read, then a register-port access.
+
+Fit unit
+~~~~~~~~
+
+For one chain and gain state the fit unit reads the 64 tone and mirror words and forms the ratio r = M·T / \|T\|² for
+each point. This form does not depend on the tone's start phase or on the loopback delay, which M·conj(T) would. One
+reciprocal unit serves all points in turn. The ratios are correlated with the taps' phase patterns, projected by a
+constant least-squares table onto the 16 taps and subtracted from the stored coefficients with the programmed step. In
+a residual pass the unit only forms the ratios and returns the largest \|r\|² of the 256 points of the chain.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+Word 64c + 16g + t holds tap t of chain c at gain state g as a 16-bit signed code. The store is cleared to zero after
+every core reset. Its link sender reads the 64 words of one chain in the order gain 0 to 3, tap 0 to 15 and sends each
+as one word on the coefficient link.
+
+Register port
+~~~~~~~~~~~~~
+
+The register-domain side captures a request from the four-phase handshake on ``reg_clk``. Request and acknowledge
+cross as levels through ``sync_2ff``. Each request carries a one-bit tag that toggles with every new request and that
+the acknowledge returns, and an acknowledge is accepted only for the request whose tag it carries. Address, direction
+and write data are held stable while the request crosses. Read data is held in a core-domain register that ``rst_n``
+does not clear, so an acknowledge that is already crossing completes with valid data. After its own reset the
+register side starts no request until the core side reports idle. The core side drops without acknowledge a request
+that falls before it is served.
+
+Arithmetic
+----------
+
+Every figure below is bit exact. The reference model in ``model/iqc_model.py`` implements it, and
+``model/tables.py`` is the normative generator of the twiddle and projection tables. Signed values are two's
+complement, ``>>>`` is an arithmetic shift right and sat\ *N* saturates to the *N*-bit signed range.
+
+Samples, bins and twiddles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot starts at the rising edge E0 of ``clk`` at which the tone word transfers. Sample j of the slot (j = 0 to 1,023)
+is the value of ``rx_data`` sampled at edge E0 + 1 + j. Frequency index f (0 to 63) uses bin
+
+.. math::
+
+   k(f) = 4f - 127
+
+so the bins are odd and run from -127 to 125, with f = 0 to 31 below DC and f = 32 to 63 above it. A mirror bin -k is
+3 mod 4 and a tone bin is 1 mod 4, so no mirror ever falls on a tone of the same sweep. Lane i of a slot with first
+index f0 measures f = f0 + i, and its phase is p(j) = k(f)·j mod 512, a 9-bit value that advances by k mod 512 every
+cycle.
+
+The twiddle table holds
+
+.. math::
+
+   C(p) = \mathrm{round}\left(2047 \cos\frac{2\pi p}{512}\right), \qquad
+   S(p) = \mathrm{round}\left(2047 \sin\frac{2\pi p}{512}\right)
+
+for p = 0 to 511, rounded half up. Only the quarter wave of 129 entries (p = 0 to 128) is stored, and the rest follows
+by symmetry, so \|C\| and \|S\| never exceed 2,047 and fit 12 bits.
+
+Lane sums and bins
+~~~~~~~~~~~~~~~~~~
+
+The window difference is taken for I and Q separately, with 17 bits:
+
+.. math::
+
+   d(j) = x(j) \text{ for } j < 512, \qquad d(j) = x(j) - x(j - 512) \text{ for } j \ge 512
+
+The four sums run over j = 0 to 1,023, each in its own 36-bit signed accumulator:
+
+.. math::
+
+   S_{IC} = \sum d_I C(p), \quad S_{QS} = \sum d_Q S(p), \quad S_{IS} = \sum d_I S(p), \quad S_{QC} = \sum d_Q C(p)
+
+At readout the bins are formed with 37 bits:
+
+.. math::
+
+   T = (S_{IC} + S_{QS}) + j(S_{QC} - S_{IS}), \qquad M = (S_{IC} - S_{QS}) + j(S_{QC} + S_{IS})
+
+T is the DFT of samples 512 to 1,023 at bin k and M the same DFT at bin -k. Each part v of T and M is rounded to a
+16-bit bank value with the shift s = ``MEAS_SHIFT``::
+
+    v16 = sat16((v + 2^(s-1)) >>> s)    for s >= 1
+    v16 = sat16(v)                      for s = 0
+
+A bank word holds I in bits 31 to 16 and Q in bits 15 to 0.
+
+Ratio and residual
+~~~~~~~~~~~~~~~~~~
+
+For each point the fit unit takes T = (TI, TQ) and M = (MI, MQ) from the banks and computes::
+
+    PR = MI*TI - MQ*TQ                 33-bit signed
+    PI = MI*TQ + MQ*TI                 33-bit signed
+    E  = TI^2 + TQ^2                   32-bit unsigned
+
+    if E == 0:  RR = RI = 0
+    else:
+        z   = leading zeros of E in 32 bits
+        EN  = E << z                   2^31 <= EN < 2^32
+        RCP = floor(2^47 / EN)         17 bits, 2^15 < RCP <= 2^16
+        RR  = sat18((PR * RCP) >>> (31 - z))
+        RI  = sat18((PI * RCP) >>> (31 - z))
+
+RR and RI are the ratio scaled by 2^16, saturated to +131,071 and -131,072. The residual of a point is
+
+.. math::
+
+   Q_f = (RR^2 + RI^2) \gg 4
+
+as a 32-bit unsigned value in which 1.0 is 2^28. The residual of a sweep is the largest Q_f of its 256 points. The
+loop has converged when that residual is below ``LEVEL`` in an unsigned 32-bit compare. The reset value 2,684 of
+``LEVEL`` lies 50 dB below 1.0.
+
+Correlation and projection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For one gain state and m = 0 to 7, with phase p = k(f)·(m - 3) mod 512, the fit unit forms two exact 36-bit sums over
+the 64 frequencies::
+
+    URE[m] = sum over f of ( RR*C(p) + RI*S(p) )
+    UIM[m] = sum over f of ( RI*C(p) - RR*S(p) )
+
+    V[m]     =  UIM[m]      m = 0..7
+    V[8 + m] = -URE[m]      m = 0..7
+
+URE + j·UIM is 2,047·2^16 times the correlation of r with e^(-jw(m-3)). The projection and the update are::
+
+    X[t]   = sum over s of Q[t][s] * V[s]         exact, 58 bits
+    P[t]   = STEP * X[t]                          STEP unsigned, 8 bits
+    D[t]   = (-P[t]) >>> (QS + 8)
+    cin[t] = bit (QS + 7) of (-P[t])  AND  round_enable
+    CODE_new[t] = sat16(CODE_old[t] + D[t] + cin[t])
+
+The step is STEP / 256 of the least-squares correction, so the reset value 64 applies a quarter of it. In this
+revision ``round_enable`` is the output of a kept tie-low cell, so the update truncates.
+
+Image model
+~~~~~~~~~~~
+
+With the compensator equation of the interface specification, a tone at +w gives a ratio whose dependence on the
+codes is exactly
+
+.. math::
+
+   r(w) = r_0(w) + e^{-j3w} \left( \frac{j}{2} \sum_{m=0}^{7} c_m e^{jwm} - \frac{1}{2} \sum_{m=0}^{7} d_m e^{jwm}
+   \right)
+
+with c_m and d_m the cross and direct taps as fractions (code / 2^15). The term does not depend on any delay before or
+after the front end's imbalance. The normal equations of this model are real because the taps are real. For the 64
+frequencies of a gain state the model matrix A has the column (j/2)·e^(jw_f(m-3)) for tap m of the cross branch and
+-(1/2)·e^(jw_f(m-3)) for tap 8 + m of the direct branch.
+
+Projection table
+~~~~~~~~~~~~~~~~
+
+``projection_table()`` in ``model/tables.py`` computes
+
+.. math::
+
+   G = \left( \mathrm{Re}(A^H A) + 0.01 \cdot \overline{\mathrm{diag}} \cdot I \right)^{-1}, \qquad
+   Q[t][s] = \mathrm{round}\left( 2^{QS} \frac{G[t][s]}{4 \cdot 2047} \right)
+
+rounded half up, with QS the largest integer for which every \|Q[t][s]\| stays within 32,767. Every diagonal entry of
+Re(A^H A) is 64 x 1/4 = 16, so the ridge adds 0.16 to each. The ridge is needed because the normal matrix alone has a
+condition number of about 64,000, and a few tap combinations that the 64 points hardly observe would otherwise amplify
+measurement noise. The generator gives QS = 26 and a largest \|Q\| of 18,589.
+
+The factor 4·2047 takes up the twiddle amplitude, the factor 1/2 of the model columns and the ratio's scale of 2^16
+against the codes' 2^15. The shift of QS + 8 removes the table's 2^QS and the step's 256.
+``scripts/gen_projection.py`` writes ``rtl/projection_rom.sv`` from the generator and stops when ``PROJECTION_SHIFT``
+in ``rtl/fit_unit.sv`` differs from QS.
+
+Datapath widths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Width
+     - Bound
+   * - sample part x
+     - 16 signed
+     - -32,768 to 32,767
+   * - window difference d
+     - 17 signed
+     - \|d\| <= 65,535
+   * - twiddle C, S
+     - 12 signed
+     - \|C\|, \|S\| <= 2,047
+   * - lane product
+     - 28 signed
+     - 65,535 x 2,047 < 2^27
+   * - lane accumulator
+     - 36 signed
+     - 512 x 32,768 x 2,047 = 34,342,961,152 < 2^35
+   * - tone and mirror bins
+     - 37 signed
+     - sum of two accumulators
+   * - bank value
+     - 16 signed
+     - saturated
+   * - PR, PI
+     - 33 signed
+     - \|PR\| <= 2^31
+   * - E
+     - 32 unsigned
+     - E <= 2^31
+   * - RCP
+     - 17 unsigned
+     - 2^15 < RCP <= 2^16
+   * - RR, RI
+     - 18 signed
+     - saturated
+   * - point residual Q_f
+     - 32 unsigned
+     - (2 x 2^34) >> 4 = 2^31
+   * - URE, UIM
+     - 36 signed
+     - 64 x 2 x 131,072 x 2,047 = 34,342,961,152 < 2^35
+   * - projection X
+     - 58 signed
+     - 16 x 2^15 x 2^35 = 2^54
+   * - coefficient code
+     - 16 signed
+     - saturated
+
+The accumulator bound holds in every cycle and not only at the end of the slot. The twiddle repeats every 512 samples,
+because k(f)·(j - 512) and k(f)·j are equal mod 512. The partial sum at sample j >= 512 is therefore the sum over
+samples j - 511 to j alone, and before that it is a sum over fewer than 512 samples. A clipped full-scale tone that
+follows the twiddle signs drives the tone bin's sum S_IC + S_QS to about 4.37e10, 27% above 2^35, and that is why the
+four products are accumulated apart and the bins are formed only at readout, with 37 bits.
+
+Sweep schedule
+--------------
+
+A sweep measures the 256 points of one chain, 64 frequencies at each of the four gain states, in slots that never
+straddle a gain state. With L = ``LANES``, the slots are taken in this order::
+
+    for g in 0..3:
+        for s in 0..ceil(64/L) - 1:
+            f0 = s*L
+            n  = min(L, 64 - f0)
+            slot with chain c, gain g, first index f0, tone count n
+
+Each slot begins with one tone word that names the chain, gain state, first index and tone count. Lane i measures
+f0 + i, and a lane with i >= n writes nothing. A slot's 1,024 cycles count from the transfer of its own tone word, so
+a stall on ``tone_ready`` delays the slot and never shortens its window. The word of the next slot is offered so that
+it can transfer at E0 + 1,024 at the earliest, and with ``tone_ready`` high the slots are exactly 1,024 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Slots per gain state
+     - Last slot of a gain state
+     - Slots per sweep
+     - Cycles per sweep with ``tone_ready`` high
+   * - 3
+     - 22
+     - f0 = 63, n = 1
+     - 88
+     - 90,112
+   * - 4
+     - 16
+     - f0 = 60, n = 4
+     - 64
+     - 65,536
+   * - 5
+     - 13
+     - f0 = 60, n = 4
+     - 52
+     - 53,248
+
+The cycle counts run from the first tone transfer to the end of the last slot. The readout and bank write of the last
+slot follow. ``model/test_model.py`` checks at all three lane counts that every bank word of a sweep is written once.
+
+Loop sequencer
+--------------
+
+Software queues a loop or a fit command for a chain through ``START``. Pending starts are served one at a time,
+lowest chain first, and loops and fit commands share that queue. No loop or fit command begins while the store is
+being cleared after a core reset.
+
+A loop on chain c runs as follows:
+
+1. The freeze request of chain c is cleared, and the 64 stored coefficients of the chain are sent on the coefficient
+   link. This alignment send makes the compensator hold what the store holds before the first fit adds to it.
+2. Iteration i = 1, 2 and so on starts with a sweep of all slots, followed by a residual pass over the 256 points.
+   ``RESIDUAL[c]`` and ``ITERATIONS[c]`` are updated.
+3. The loop stops as converged when the residual is below ``LEVEL``. It stops at the limit when i equals
+   max(``ITER_LIMIT``, 1).
+4. Otherwise a fit pass runs over gain states 0 to 3, each updating its 16 words of the store, and the chain's 64
+   coefficients are sent. The next iteration follows.
+5. At the stop ``DONE[c]`` is set and the chain is no longer busy.
+
+The first tone word of a sweep can be offered once the last coefficient word has transferred. The compensator applies
+a new set within 64 cycles of its last word, which lies inside the 512 settling cycles of the first slot.
+
+A fit command on chain c runs a fit pass over gain states 0 to 3 on the banks' current contents, sends the chain's 64
+coefficients and sets ``DONE[c]``. It runs no sweep and no residual test and leaves ``RESIDUAL[c]`` unchanged.
+
+Floorplan and clocking
+----------------------
+
+Outline and core
+~~~~~~~~~~~~~~~~
+
+The outline is a rectangle of width to height 2:3. Utilization is 52% before spares, counting standard cells and
+macros over the core area and leaving out spares, fill and decap. The macro area is
+
+.. math::
+
+   A_{macro} = 4 \times 685.49 \times 219.77 + 8 \times 416.64 \times 118.78 + 236.8 \times 118.78
+   = 602{,}600.6 + 395{,}908.0 + 28{,}127.1 = 1{,}026{,}636\ \mu m^2
+
+for the four 512x32 two-port macros (150,650 um² each), the eight 256x32 macros (49,489 um² each) and the 256x16 macro
+(28,127 um²). The standard-cell area A_std is taken from the first synthesis:
+
+   A_std = standard-cell area from run synth-1
+
+and the core follows as
+
+.. math::
+
+   A_{core} = \frac{A_{macro} + A_{std}}{0.52}, \qquad W = \sqrt{\tfrac{2}{3} A_{core}}, \qquad H = \tfrac{3}{2} W
+
+The macros alone would give a core of at least 1,147 x 1,721 um. The standard-cell figure includes the scan
+flip-flops, which are large in this kit (63.5 um² each), and the ``LANES`` value chosen after run synth-1.
+
+Macro placement and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro has its pins on one long edge. A pin edge keeps a halo of 10 um, so that the read registers sit within a
+few microns of their pins. Macros stand in facing pairs, the lower macro of each pair mirrored so that its pins face
+up. The clearances are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Gap
+     - Halo on each macro
+     - Rows left
+   * - facing pin edges of a pair
+     - 80 um
+     - 10 um
+     - 60 um (15 rows)
+   * - back edges of two macros back to back
+     - 40 um
+     - 10 um
+     - 20 um (5 rows)
+   * - other edge facing logic
+     - 40 um at least
+     - 40 um
+     - none
+   * - edge on the core boundary
+     - none
+     - none
+     - none
+
+The read registers at the pins keep every output net below the macro's 64 fF load limit. The rows in a back-to-back
+gap carry spare clusters and fill, because a gap without rows would leave core points there more than 100 um from a
+spare cluster along the full 685 um length of a delay-line macro.
+
+The four delay lines stand in a column in the south-west corner, in two facing pairs with a back-to-back gap between
+the pairs. The column is
+
+.. math::
+
+   4 \times 219.77 + 2 \times 80 + 40 = 1{,}079.08\ \mu m
+
+high. Each pin channel holds the ingest registers, the address logic and the read registers of its two chains, and
+the receive pins of those chains lie on the west edge at the channel. The lanes sit east of that column, where the
+four 64-bit read buses fan out to every lane's chain select.
+
+The eight banks stand in two columns in the north, each column four macros in two facing pairs, so each column is
+
+.. math::
+
+   4 \times 118.78 + 2 \times 80 + 40 = 675.12\ \mu m
+
+high. The band between the two stacks holds the fit unit and the coefficient SRAM, with the coefficient-link pins on
+the west edge beside it. With 40 um halos above the delay-line column and below the bank stack, the band is
+H - 1,834.20 um high. It must hold the 118.78 um of the coefficient SRAM, so the core must be at least 1,952.98 um
+high, which the 52% outline reaches when A_std is at least 295,600 um². The sequencer, the register file and the
+register port sit in the north-east beside their east pins.
+
+Pass-through corridor
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so the pass-through bus cannot cross a macro. It runs
+north to south in a corridor along the east edge that holds no macro and no logic except its own repeaters, its
+register rows and spare clusters. The 256 bits on vertical Metal4 alone need 256 x 0.48 = 122.88 um of tracks, and
+the corridor shares them between Metal4 and Metal2. ``tx_in[i]`` and ``tx_out[i]`` lie in the same column, bit 0
+westmost. The register rows stand at half the core height, so both 4.4 ns budgets see the same length of buffered
+wire, H/2 each. The budget leaves 8.138 - 4.4 - 0.25 = 3.488 ns on each side for the wire, the register and its
+clock skew. East pins cross the corridor on Metal3 and Metal5.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. TopMetal2 is left to the chip.
+Metal5 straps cross every SRAM to reach its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. The block's supply
+pins are its TopMetal1 straps. Static IR drop is held to 2.5% on each rail with the supply applied at the points where
+the chip's TopMetal2 straps cross them, at the pitch given in the integration notes.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge. The tree is built with a fanout of 8 and serves the delay-line channels, the lanes,
+the fit band, the north-east control and the pass-through register rows in the corridor through the clock gates of
+the units. ``reg_clk`` enters on the east edge and serves only the register-domain side of the register port. Port
+budgets count from the mean clock arrival at the port registers, so the insertion delay does not enter them, but the
+skew among the registers of one interface does.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare clusters of one fixed mix are placed on a grid of about 140 um over the standard-cell rows, including the rows
+of the corridor, the pin channels and the back-to-back gaps. A grid node that falls on a macro or a halo moves to the
+nearest legal row. Extra clusters stand beside the fit unit's update path and beside the status register. Each
+cluster holds two scan flip-flops on a leaf of the ungated core clock and in a scan chain, inverters, NAND, NOR, XOR,
+AND-OR and multiplexer cells, a buffer and tie cells, with every input tied. Together they take at least 2% of the
+cell area.
+
+The spare script measures the distance to the nearest cluster for every core point, inside the macros included. A
+point at the centre line of a two-port macro lies 109.9 um from its nearest edge and 10 um more from the nearest row,
+so a band along the centre of each delay-line macro cannot come within 100 um of a cluster. The script lists exactly
+those bands as a miss and every other point as covered or not.
+
+Late changes
+------------
+
+Both late changes go into one metal-only respin in which no cell is added, moved or resized.
+
+The rounding change adds the product's first dropped bit to the coefficient update, on the fit unit's tightest path.
+Synthesis would remove that bit and the adder's carry-in from a truncating design, and rebuilding them from spare
+gates would not fit the path. The base revision therefore keeps the carry-in of the update adder as bit QS + 7 of
+-P[t] ANDed with ``round_enable``, the output of ``tie_low_keep``. The respin moves that AND input to a spare
+tie-high cell. Because the constant removes the path from ordinary timing analysis, an additional timing run of the
+base sets ``round_enable`` to 1 by case analysis and requires at least 1 ns of setup slack on the path at the slow
+corner.
+
+The iteration-limit flags use four spare flip-flops of the clusters beside the status register, on the ungated core
+clock, and spare gates for their set, clear and read paths. They appear in the reserved field of ``STATUS``.

@@ -1,0 +1,63 @@
+set design iqc_engine
+set root [file normalize [file join [file dirname [info script]] ..]]
+set build $root/build/$design
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
+file mkdir $build
+
+# views
+proc read_views {} {
+  global kit macros
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
+  define_corners slow fast
+  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach macro $macros {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+  }
+}
+
+# timing at both corners with 5% on-chip variation
+proc read_constraints {} {
+  global root platform
+  read_sdc $root/constraints/func.sdc
+  source $platform/setRC.tcl
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
+# supplies of cells and macros
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+proc open_stage {name} {
+  global build
+  read_views
+  read_db $build/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb.tmp
+  file rename -force $build/$name.odb.tmp $build/$name.odb
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 *probe*}

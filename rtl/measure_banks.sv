@@ -1,0 +1,222 @@
+module measure_banks
+  import iqc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [4:0]                  meas_shift,
+
+  input  logic                        slot_begin,
+  input  logic [1:0]                  slot_chain,
+  input  logic [1:0]                  slot_gain,
+  input  logic [5:0]                  slot_f0,
+
+  input  logic [LANES-1:0]            lane_finishing,
+  input  logic [LANES-1:0]            lane_busy,
+  input  logic [LANES-1:0]            lane_result_valid,
+  input  logic [LANES-1:0][3:0][35:0] lane_result_sums,
+  output logic [LANES-1:0]            lane_result_taken,
+
+  output logic                        slot_written,
+  output logic                        sweeping,
+  output logic [1:0]                  busy_chain,
+
+  input  logic                        fb_req,
+  input  logic [2:0]                  fb_bank,
+  input  logic [7:0]                  fb_addr,
+  output logic                        fb_gnt,
+  output logic [31:0]                 fb_rdata,
+  output logic                        fb_rvalid,
+
+  input  logic                        rb_req,
+  input  logic                        rb_write,
+  input  logic [2:0]                  rb_bank,
+  input  logic [7:0]                  rb_addr,
+  input  logic [31:0]                 rb_wdata,
+  output logic                        rb_gnt,
+  output logic [31:0]                 rb_rdata,
+  output logic                        rb_rvalid
+);
+
+  localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
+
+  logic [1:0]             run_chain;
+  logic [1:0]             run_gain;
+  logic [5:0]             run_f0;
+  logic [1:0]             done_chain;
+  logic [1:0]             done_gain;
+  logic [5:0]             done_f0;
+
+  logic                   pick_any;
+  logic [LANE_BITS-1:0]   pick;
+  logic [3:0][35:0]       pick_sums;
+  logic signed [36:0]     tone_i;
+  logic signed [36:0]     tone_q;
+  logic signed [36:0]     mirror_i;
+  logic signed [36:0]     mirror_q;
+
+  logic                   bin_valid;
+  logic                   bin_last;
+  logic [1:0]             bin_chain;
+  logic [7:0]             bin_address;
+  logic signed [36:0]     bin_tone_i;
+  logic signed [36:0]     bin_tone_q;
+  logic signed [36:0]     bin_mirror_i;
+  logic signed [36:0]     bin_mirror_q;
+
+  logic                   write_valid;
+  logic                   write_last;
+  logic [1:0]             write_chain;
+  logic [7:0]             write_address;
+  logic [31:0]            tone_word;
+  logic [31:0]            mirror_word;
+
+  logic [7:0]             lane_hit;
+  logic [7:0]             fit_hit;
+  logic [7:0]             reg_hit;
+  logic [7:0][31:0]       macro_dout;
+  logic [7:0][31:0]       bank_data;
+
+  logic                   fit_valid_1;
+  logic                   fit_valid_2;
+  logic [2:0]             fit_bank_1;
+  logic [2:0]             fit_bank_2;
+  logic                   reg_valid_1;
+  logic                   reg_valid_2;
+  logic [2:0]             reg_bank_1;
+  logic [2:0]             reg_bank_2;
+
+  function automatic logic [15:0] round_bin(input logic signed [36:0] value, input logic [4:0] shift);
+    logic signed [37:0] shifted;
+    logic signed [36:0] rounded;
+    // shifting twice the value by s and then halving after the increment adds half an lsb for s >= 1 and is exact for s = 0
+    shifted = $signed({value, 1'b0}) >>> shift;
+    rounded = 37'((shifted + 38'sd1) >>> 1);
+    if (rounded[36:15] == '0 || rounded[36:15] == '1) begin
+      return rounded[15:0];
+    end
+    return rounded[36] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  // slot tags, kept until the slot's lanes have finished
+  always_ff @(posedge clk) begin
+    if (slot_begin) begin
+      run_chain <= slot_chain;
+      run_gain <= slot_gain;
+      run_f0 <= slot_f0;
+    end
+    if (|lane_finishing) begin
+      done_chain <= run_chain;
+      done_gain <= run_gain;
+      done_f0 <= run_f0;
+    end
+  end
+
+  assign sweeping = (|lane_busy) || bin_valid || write_valid;
+  assign busy_chain = run_chain;
+
+  // results in lane order
+  always_comb begin
+    pick_any = 1'b0;
+    pick = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (lane_result_valid[i]) begin
+        pick_any = 1'b1;
+        pick = LANE_BITS'(i);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : taken
+    assign lane_result_taken[i] = pick_any && pick == LANE_BITS'(i);
+  end
+
+  assign pick_sums = lane_result_sums[pick];
+  assign tone_i = 37'($signed(pick_sums[0])) + 37'($signed(pick_sums[1]));
+  assign tone_q = 37'($signed(pick_sums[3])) - 37'($signed(pick_sums[2]));
+  assign mirror_i = 37'($signed(pick_sums[0])) - 37'($signed(pick_sums[1]));
+  assign mirror_q = 37'($signed(pick_sums[3])) + 37'($signed(pick_sums[2]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      bin_valid <= pick_any;
+      write_valid <= bin_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bin_last <= (lane_result_valid & ~lane_result_taken) == '0;
+    bin_chain <= done_chain;
+    bin_address <= {done_gain, done_f0 + 6'(pick)};
+    bin_tone_i <= tone_i;
+    bin_tone_q <= tone_q;
+    bin_mirror_i <= mirror_i;
+    bin_mirror_q <= mirror_q;
+  end
+
+  // rounding and saturation
+  always_ff @(posedge clk) begin
+    write_last <= bin_last;
+    write_chain <= bin_chain;
+    write_address <= bin_address;
+    tone_word <= {round_bin(bin_tone_i, meas_shift), round_bin(bin_tone_q, meas_shift)};
+    mirror_word <= {round_bin(bin_mirror_i, meas_shift), round_bin(bin_mirror_q, meas_shift)};
+  end
+
+  assign slot_written = write_valid && write_last;
+
+  // arbitration, lane writes ahead of fit reads ahead of register accesses
+  assign fb_gnt = fb_req && !(write_valid && write_chain == fb_bank[2:1]);
+  assign rb_gnt = rb_req && !(write_valid && write_chain == rb_bank[2:1]) && !(fb_gnt && fb_bank == rb_bank);
+
+  for (genvar b = 0; b < 8; b++) begin : bank
+    assign lane_hit[b] = write_valid && write_chain == 2'(b / 2);
+    assign fit_hit[b] = fb_gnt && fb_bank == 3'(b);
+    assign reg_hit[b] = rb_gnt && rb_bank == 3'(b);
+
+    sram_1p_256x32 memory (
+      .clk(clk),
+      .men(lane_hit[b] || fit_hit[b] || reg_hit[b]),
+      .wen(lane_hit[b] || (reg_hit[b] && rb_write)),
+      .ren(fit_hit[b] || (reg_hit[b] && !rb_write)),
+      .addr(lane_hit[b] ? write_address : (fit_hit[b] ? fb_addr : rb_addr)),
+      .din(lane_hit[b] ? ((b % 2) == 1 ? mirror_word : tone_word) : rb_wdata),
+      .dout(macro_dout[b])
+    );
+
+    // output register at the macro pins, nothing in front of it
+    always_ff @(posedge clk) begin
+      bank_data[b] <= macro_dout[b];
+    end
+  end
+
+  // read returns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_valid_1 <= 1'b0;
+      fit_valid_2 <= 1'b0;
+      reg_valid_1 <= 1'b0;
+      reg_valid_2 <= 1'b0;
+    end else begin
+      fit_valid_1 <= fb_gnt;
+      fit_valid_2 <= fit_valid_1;
+      reg_valid_1 <= rb_gnt && !rb_write;
+      reg_valid_2 <= reg_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fit_bank_1 <= fb_bank;
+    fit_bank_2 <= fit_bank_1;
+    reg_bank_1 <= rb_bank;
+    reg_bank_2 <= reg_bank_1;
+  end
+
+  assign fb_rdata = bank_data[fit_bank_2];
+  assign fb_rvalid = fit_valid_2;
+  assign rb_rdata = bank_data[reg_bank_2];
+  assign rb_rvalid = reg_valid_2;
+
+endmodule

@@ -1,0 +1,146 @@
+module sdft_lane (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_enable,
+
+  input  logic                   start,
+  input  logic [1:0]             start_chain,
+  input  logic [5:0]             start_frequency,
+
+  input  logic [3:0][31:0]       sample_new,
+  input  logic [3:0][31:0]       sample_old,
+  output logic [3:0]             chain_read,
+
+  output logic                   finishing,
+  output logic                   busy,
+  output logic                   result_valid,
+  output logic [3:0][35:0]       result_sums,
+  input  logic                   result_taken
+);
+
+  // product and sum order: dI*C, dQ*S, dI*S, dQ*C
+
+  logic                     lane_clk;
+  logic                     hold_clk;
+  logic                     active;
+  logic [9:0]               count;
+  logic [1:0]               chain;
+  logic [8:0]               step;
+  logic [8:0]               phase;
+  logic                     first_sample;
+  logic                     last_sample;
+  logic [3:1]               first_pipe;
+  logic [4:1]               last_pipe;
+
+  logic [31:0]              new_sample;
+  logic [31:0]              old_sample;
+  logic signed [11:0]       cosine;
+  logic signed [11:0]       sine;
+  logic signed [16:0]       diff_i;
+  logic signed [16:0]       diff_q;
+  logic signed [11:0]       cosine_q;
+  logic signed [11:0]       sine_q;
+
+  logic signed [16:0]       factor_d [4];
+  logic signed [11:0]       factor_t [4];
+  logic signed [22:0]       partial_low [4];
+  logic signed [21:0]       partial_high [4];
+  logic signed [27:0]       product [4];
+  logic signed [35:0]       sum [4];
+
+  // clock gates
+  assign busy = active || (|last_pipe) || result_valid;
+
+  clock_gate lane_gate (
+    .clk(clk),
+    .enable(start || busy),
+    .test_enable(test_enable),
+    .gated_clk(lane_clk)
+  );
+
+  clock_gate hold_gate (
+    .clk(clk),
+    .enable(last_pipe[4]),
+    .test_enable(test_enable),
+    .gated_clk(hold_clk)
+  );
+
+  // slot control
+  assign first_sample = active && count == 10'd0;
+  assign last_sample = active && count == 10'd1023;
+  assign finishing = last_sample;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      first_pipe <= '0;
+      last_pipe <= '0;
+      result_valid <= 1'b0;
+    end else begin
+      active <= start || (active && !last_sample);
+      first_pipe <= {first_pipe[2:1], first_sample};
+      last_pipe <= {last_pipe[3:1], last_sample};
+      if (last_pipe[4]) begin
+        result_valid <= 1'b1;
+      end else if (result_taken) begin
+        result_valid <= 1'b0;
+      end
+    end
+  end
+
+  // the bin k = 4f - 127 taken modulo 512 as the phase step
+  always_ff @(posedge lane_clk) begin
+    if (start) begin
+      chain <= start_chain;
+      step <= {1'b0, start_frequency, 2'b00} + 9'd385;
+      count <= 10'd0;
+      phase <= 9'd0;
+    end else begin
+      count <= count + 10'd1;
+      phase <= phase + step;
+    end
+  end
+
+  assign chain_read = active ? 4'(1 << chain) : 4'd0;
+
+  // window difference and twiddle
+  assign new_sample = sample_new[chain];
+  assign old_sample = count[9] ? sample_old[chain] : 32'd0;
+
+  twiddle_rom table_rom (
+    .phase(phase),
+    .cosine(cosine),
+    .sine(sine)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    diff_i <= 17'($signed(new_sample[31:16])) - 17'($signed(old_sample[31:16]));
+    diff_q <= 17'($signed(new_sample[15:0])) - 17'($signed(old_sample[15:0]));
+    cosine_q <= cosine;
+    sine_q <= sine;
+  end
+
+  assign factor_d[0] = diff_i;
+  assign factor_d[1] = diff_q;
+  assign factor_d[2] = diff_i;
+  assign factor_d[3] = diff_q;
+  assign factor_t[0] = cosine_q;
+  assign factor_t[1] = sine_q;
+  assign factor_t[2] = sine_q;
+  assign factor_t[3] = cosine_q;
+
+  // products over two stages, split at twiddle bit 6, then accumulate
+  for (genvar p = 0; p < 4; p++) begin : term
+    always_ff @(posedge lane_clk) begin
+      partial_low[p] <= 23'(factor_d[p]) * 23'($signed({1'b0, factor_t[p][5:0]}));
+      partial_high[p] <= 22'(factor_d[p]) * 22'($signed(factor_t[p][11:6]));
+      product[p] <= (28'(partial_high[p]) <<< 6) + 28'(partial_low[p]);
+      sum[p] <= (first_pipe[3] ? 36'sd0 : sum[p]) + 36'(product[p]);
+    end
+
+    always_ff @(posedge hold_clk) begin
+      result_sums[p] <= sum[p];
+    end
+  end
+
+endmodule
