@@ -434,7 +434,8 @@ A loop on chain c runs as follows:
 5. At the stop ``DONE[c]`` is set and the chain is no longer busy.
 
 The first tone word of a sweep can be offered once the last coefficient word has transferred. The compensator applies
-a new set within 64 cycles of its last word, which lies inside the 512 settling cycles of the first slot.
+a new set within 64 cycles of its last word, so the set is in effect from sample 512 of the first slot as long as the
+front end's latency from the compensator to ``rx_data`` stays below 448 cycles.
 
 A fit command on chain c runs a fit pass over gain states 0 to 3 on the banks' current contents, sends the chain's 64
 coefficients and sets ``DONE[c]``. It runs no sweep and no residual test and leaves ``RESIDUAL[c]`` unchanged.
@@ -465,14 +466,14 @@ and the core follows as
    A_{core} = \frac{A_{macro} + A_{std}}{0.52}, \qquad W = \sqrt{\tfrac{2}{3} A_{core}}, \qquad H = \tfrac{3}{2} W
 
 The macros alone would give a core of at least 1,147 x 1,721 um. The standard-cell figure includes the scan
-flip-flops, which are large in this kit (63.5 um² each), and the ``LANES`` value chosen after run synth-1.
+flip-flops, which are large in this kit (63.5 um² for ``sg13g2_sdfrbpq_1``).
 
 Macro placement and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every macro has its pins on one long edge. A pin edge keeps a halo of 10 um, so that the read registers sit within a
-few microns of their pins. Macros stand in facing pairs, the lower macro of each pair mirrored so that its pins face
-up. The clearances are these:
+few microns of their pins. The delay lines and the banks stand in facing pairs, the lower macro of each pair mirrored
+so that its pins face up. The clearances are these:
 
 .. list-table::
    :header-rows: 1
@@ -547,9 +548,9 @@ the chip's TopMetal2 straps cross them, at the pitch given in the integration no
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the west edge. The tree is built with a fanout of 8 and serves the delay-line channels, the lanes,
-the fit band, the north-east control and the pass-through register rows in the corridor through the clock gates of
-the units. ``reg_clk`` enters on the east edge and serves only the register-domain side of the register port. Port
+``clk`` enters on the west edge. The tree is built with a fanout of 8 and reaches the delay-line channels, the lanes,
+the fit band, the north-east control and the pass-through register rows in the corridor, with the units' clock gates
+in their branches. ``reg_clk`` enters on the east edge and serves only the register-domain side of the register port. Port
 budgets count from the mean clock arrival at the port registers, so the insertion delay does not enter them, but the
 skew among the registers of one interface does.
 

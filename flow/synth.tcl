@@ -16,13 +16,17 @@ foreach macro $macros {
 }
 
 # package first, then every module
-set sources [list $root/rtl/iqc_pkg.sv]
-foreach file [lsort [glob $root/rtl/*.sv]] {
+set rtl $root/rtl
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl $::env(RTL_DIR)
+}
+set sources [list $rtl/iqc_pkg.sv]
+foreach file [lsort [glob $rtl/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
   }
 }
-read_slang --top $design {*}$sources
+read_slang --keep-hierarchy --top $design {*}$sources
 hierarchy -check -top $design
 
 # coarse and fine mapping with the hierarchy kept, so that cells can be counted by module
@@ -45,11 +49,10 @@ opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 tee -o $build/synth_modules.txt stat -liberty $cell_lib
 
-# flat netlist with register names kept
+# flat netlist
 flatten
 opt_clean -purge
 splitnets
-rename -wire t:*DFF*
 insbuf -buf sg13g2_buf_1 A X
 check -assert -mapped
 tee -o $build/synth_stat.txt stat -liberty $cell_lib

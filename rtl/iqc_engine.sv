@@ -73,8 +73,6 @@ module iqc_engine (
   logic [5:0]       slot_f0;
   logic [2:0]       slot_count;
   logic             slot_written;
-  logic             sweeping;
-  logic [1:0]       busy_chain;
 
   logic             fit_start;
   logic             fit_pass;
@@ -259,8 +257,6 @@ module iqc_engine (
     .slot_f0        (slot_f0),
     .slot_count     (slot_count),
     .slot_written   (slot_written),
-    .sweeping       (sweeping),
-    .busy_chain     (busy_chain),
     .fit_start      (fit_start),
     .fit_pass       (fit_pass),
     .fit_chain      (fit_chain),
@@ -296,8 +292,11 @@ module iqc_engine (
     .slot_written   (slot_written),
     .freeze         (frozen),
     .freeze_pointer (freeze_pointer),
-    .busy_chain     (busy_chain),
-    .sweeping       (sweeping),
+    // lane ownership is kept inside the measure path
+    /* verilator lint_off PINCONNECTEMPTY */
+    .busy_chain     (),
+    .sweeping       (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .cap_req        (cap_req),
     .cap_chain      (cap_chain),
     .cap_addr       (cap_addr),

@@ -18,8 +18,6 @@ module loop_sequencer (
   output logic [5:0]       slot_f0,
   output logic [2:0]       slot_count,
   input  logic             slot_written,
-  output logic             sweeping,
-  output logic [1:0]       busy_chain,
   output logic             fit_start,
   output logic             fit_pass,
   output logic [1:0]       fit_chain,
@@ -155,8 +153,6 @@ module loop_sequencer (
   assign schedule_count = (schedule_left < LANE_STEP) ? schedule_left[2:0] : LANE_STEP[2:0];
   assign schedule_next = schedule_f0 + LANE_STEP;
   assign limit = (iter_limit == 8'd0) ? 8'd1 : iter_limit;
-  assign sweeping = (state == OFFER) || (state == SWEEP);
-  assign busy_chain = active_chain;
   assign fit_chain = active_chain;
   assign send_chain = active_chain;
 

@@ -43,10 +43,48 @@ module sdft_lane (
 
   logic signed [16:0]       factor_d [4];
   logic signed [11:0]       factor_t [4];
-  logic signed [22:0]       partial_low [4];
-  logic signed [21:0]       partial_high [4];
+  logic [27:0]              save_sum [4];
+  logic [27:0]              save_carry [4];
   logic signed [27:0]       product [4];
   logic signed [35:0]       sum [4];
+
+  function automatic logic [55:0] carry_save(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
+    logic [26:0] majority;
+    majority = (a[26:0] & b[26:0]) | (a[26:0] & c[26:0]) | (b[26:0] & c[26:0]);
+    return {a ^ b ^ c, majority, 1'b0};
+  endfunction
+
+  // radix-4 booth rows of the twiddle, reduced to a sum and a carry word
+  function automatic logic [55:0] booth_product(input logic signed [16:0] factor, input logic signed [11:0] twiddle);
+    logic [12:0] bits;
+    logic [27:0] rows [7];
+    logic one;
+    logic two;
+    logic negative;
+    logic signed [17:0] magnitude;
+    logic signed [17:0] row;
+    logic [55:0] level_0;
+    logic [55:0] level_1;
+    logic [55:0] level_2;
+    logic [55:0] level_3;
+    bits = {twiddle, 1'b0};
+    // the last row holds the plus one of every negated row
+    rows[6] = '0;
+    for (int k = 0; k < 6; k++) begin
+      one = bits[2 * k + 1] ^ bits[2 * k];
+      two = (bits[2 * k + 2] & ~bits[2 * k + 1] & ~bits[2 * k]) | (~bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
+      negative = bits[2 * k + 2];
+      magnitude = one ? 18'(factor) : (two ? 18'(factor) <<< 1 : 18'sd0);
+      row = negative ? ~magnitude : magnitude;
+      rows[k] = 28'(row) << (2 * k);
+      rows[6][2 * k] = negative;
+    end
+    level_0 = carry_save(rows[0], rows[1], rows[2]);
+    level_1 = carry_save(rows[3], rows[4], rows[5]);
+    level_2 = carry_save(level_0[55:28], level_0[27:0], level_1[55:28]);
+    level_3 = carry_save(level_1[27:0], rows[6], level_2[55:28]);
+    return carry_save(level_2[27:0], level_3[55:28], level_3[27:0]);
+  endfunction
 
   // clock gates
   assign busy = active || (|last_pipe) || result_valid;
@@ -129,12 +167,11 @@ module sdft_lane (
   assign factor_t[2] = sine_q;
   assign factor_t[3] = cosine_q;
 
-  // products over two stages, split at twiddle bit 6, then accumulate
+  // products over two stages, the carry save pair between them, then accumulate
   for (genvar p = 0; p < 4; p++) begin : term
     always_ff @(posedge lane_clk) begin
-      partial_low[p] <= 23'(factor_d[p]) * 23'($signed({1'b0, factor_t[p][5:0]}));
-      partial_high[p] <= 22'(factor_d[p]) * 22'($signed(factor_t[p][11:6]));
-      product[p] <= (28'(partial_high[p]) <<< 6) + 28'(partial_low[p]);
+      {save_sum[p], save_carry[p]} <= booth_product(factor_d[p], factor_t[p]);
+      product[p] <= $signed(save_sum[p] + save_carry[p]);
       sum[p] <= (first_pipe[3] ? 36'sd0 : sum[p]) + 36'(product[p]);
     end
 
