@@ -440,16 +440,16 @@ Bank port
 Each bank SRAM serves lane result writes, fit reads and register-port accesses, in that priority. A request that
 loses waits and is issued in a later cycle. A register read of a bank word that waits behind a result write to the
 same word returns the new result. A fit pass keeps its banks busy, so a register read of one of them can wait until
-the pass leaves that bank. Whether a register read during a sweep sees a slot's result or the value before it depends
-on where the sweep is and is not ordered.
+the pass leaves that bank. A register read during a sweep returns either a slot's result or the value before it, and that
+order is free.
 
 Coefficient store port
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The store's single port serves its own clear after a core reset, the fit unit, the link sender and the register port.
 The clear comes first, and no other access is issued while it runs. The fit unit and the link sender, which the
-sequencer never runs at the same time, come before the register port. A register read waits, and during a clear it
-returns 0 once the clear has passed its word. A register read during a loop returns the code either before or after
+sequencer never runs at the same time, come before the register port. A register read waits, and one that arrives during a
+clear returns 0 after the clear ends. A register read during a loop returns the code either before or after
 the running fit pass has updated it, and that order is free.
 
 Delay-line port B and capture
@@ -458,7 +458,7 @@ Delay-line port B and capture
 Port B of a delay line is used by the lanes while its chain is swept and by capture reads while its chain is frozen.
 These never meet, because a chain cannot be frozen while a loop or fit command on it is pending or active. A capture
 read of a chain that is not frozen does not touch the memory and is acknowledged with 0. A capture read of a frozen
-chain reads port B while another chain is swept, which uses a different macro. Port A stops writing a frozen chain, so
+chain can run while another chain is swept, because the two use different macros. Port A stops writing a frozen chain, so
 a capture read never meets a write.
 
 Lanes finishing together
