@@ -18,7 +18,7 @@ module sdft_lane (
   input  logic                   result_taken
 );
 
-  // product and sum order: dI*C, dQ*S, dI*S, dQ*C
+  // terms in the order dI*C, dQ*S, dI*S, dQ*C
 
   logic                     lane_clk;
   logic                     hold_clk;
@@ -62,21 +62,23 @@ module sdft_lane (
     logic two;
     logic negative;
     logic signed [17:0] magnitude;
-    logic signed [17:0] row;
+    logic [17:0] row;
     logic [55:0] level_0;
     logic [55:0] level_1;
     logic [55:0] level_2;
     logic [55:0] level_3;
     bits = {twiddle, 1'b0};
-    // the last row holds the plus one of every negated row
-    rows[6] = '0;
+    // each row carries an inverted sign bit in place of its sign extension, and the last row
+    // holds the matching constant, minus the sum of 2^(17+2k) modulo 2^28, with the plus one
+    // of every negated row
+    rows[6] = 28'(683) << 17;
     for (int k = 0; k < 6; k++) begin
       one = bits[2 * k + 1] ^ bits[2 * k];
       two = (bits[2 * k + 2] & ~bits[2 * k + 1] & ~bits[2 * k]) | (~bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
       negative = bits[2 * k + 2];
       magnitude = one ? 18'(factor) : (two ? 18'(factor) <<< 1 : 18'sd0);
       row = negative ? ~magnitude : magnitude;
-      rows[k] = 28'(row) << (2 * k);
+      rows[k] = 28'({~row[17], row[16:0]}) << (2 * k);
       rows[6][2 * k] = negative;
     end
     level_0 = carry_save(rows[0], rows[1], rows[2]);
