@@ -20,17 +20,17 @@ module fit_ring (
 
   // the ring has no hold multiplexers, so each half is clocked only when it moves
   clock_gate u_head_gate (
-    .clk_in      (clk),
+    .clk      (clk),
     .enable      (head_update | tail_write | rotate),
     .test_enable (scan_en),
-    .clk_out     (head_clock)
+    .gated_clk     (head_clock)
   );
 
   clock_gate u_body_gate (
-    .clk_in      (clk),
+    .clk      (clk),
     .enable      (tail_write | rotate),
     .test_enable (scan_en),
-    .clk_out     (body_clock)
+    .gated_clk     (body_clock)
   );
 
   assign head = first;

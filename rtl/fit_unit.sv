@@ -155,10 +155,10 @@ module fit_unit (
 
   // clocking
   clock_gate u_clock_gate (
-    .clk_in      (clk),
+    .clk      (clk),
     .enable      (fit_start | (state != IDLE) | fit_done),
     .test_enable (scan_en),
-    .clk_out     (gated_clk)
+    .gated_clk     (gated_clk)
   );
 
   // the metal respin moves this input to a spare tie-high to turn on rounding

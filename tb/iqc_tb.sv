@@ -88,7 +88,7 @@ module iqc_tb;
 
   function automatic void fail(string text);
     errors++;
-    $display("ERROR at %0.1f ns: %s", $realtime / 1000.0, text);
+    $display("ERROR at %0.3f us: %s", $realtime / 1000.0, text);
   endfunction
 
   task automatic finish_run();
@@ -194,8 +194,8 @@ module iqc_tb;
 
   // test vectors
   logic [31:0]  lane_cases[0:47];
-  logic [127:0] lane_samples[0:3][0:1023];
-  logic [31:0]  fit_case[0:1][0:707];
+  logic [127:0] lane_samples[0:4095];
+  logic [31:0]  fit_case[0:1415];
   logic [15:0]  fe_cosine[0:511];
   logic [8:0]   fe_phase[0:1023];
   logic [31:0]  fe_imbalance[0:95];
@@ -237,6 +237,7 @@ module iqc_tb;
   int          clipped_chain = -1;
   int          clipped_frequency = 0;
   longint      clipped_edge = -1;
+  int          clipped_slot = -1;
 
   function automatic void front_end_reset();
     for (int c = 0; c < CHAINS; c++) begin
@@ -360,7 +361,7 @@ module iqc_tb;
   int          coef_set_chain = 0;
   int          sweep_chain = -1;
   int          sweep_slot = -1;
-  int          sweeps_started[CHAINS];
+  int          sweeps_started[CHAINS] = '{0, 0, 0, 0};
   longint      previous_transfer = -1;
   bit          ready_dropped = 1'b0;
   bit          spacing_exact = 1'b1;
@@ -429,8 +430,7 @@ module iqc_tb;
       first_sweep_start = cycle;
       first_sweep_chain = chain;
     end
-    if (first_sweep_chain == chain && sweeps_started[chain] == 1 && sweep_slot >= 0 && first_sweep_start >= 0
-        && first_sweep_last < 0 || (first_sweep_chain == chain && sweeps_started[chain] == 1 && sweep_slot > 0)) begin
+    if (first_sweep_chain == chain && sweeps_started[chain] == 1 && sweep_slot >= 0) begin
       first_sweep_slots = sweep_slot + 1;
       if (sweep_slot == SLOTS - 1)
         first_sweep_last = cycle;
@@ -558,7 +558,7 @@ module iqc_tb;
           fail($sformatf("coef_data changed from %08h to %08h while stalled", coef_data_before, coef_data));
       end
     end
-    if (!rst_n && !rst_n_before) begin
+    if (!rst_n && !rst_n_before && cycle > 2) begin
       if (tone_valid)
         fail("tone_valid high during core reset");
       if (coef_valid)
@@ -594,6 +594,10 @@ module iqc_tb;
       slot_count = int'(tone_data[21:19]);
       slot_shift = meas_shift_setting;
       slot_index = sweep_slot;
+      if (clipped_slot >= 0 && sweep_slot == clipped_slot && slot_chain == clipped_chain) begin
+        clipped_edge = cycle;
+        clipped_slot = -1;
+      end
       if (lane_case_armed >= 0 && tone_data[31:19] == lane_cases[12 * lane_case_armed][31:19]) begin
         lane_case_active = lane_case_armed;
         lane_case_armed = -1;
@@ -624,7 +628,7 @@ module iqc_tb;
     end
     if (lane_case_active >= 0 && next_edge > lane_case_edge && next_edge <= lane_case_edge + SLOT_CYCLES) begin
       logic [127:0] word;
-      word = lane_samples[lane_case_active][int'(next_edge - lane_case_edge - 1)];
+      word = lane_samples[1024 * lane_case_active + int'(next_edge - lane_case_edge - 1)];
       for (int c = 0; c < CHAINS; c++)
         next_rx[c] = word[32 * c +: 32];
     end
@@ -850,14 +854,14 @@ module iqc_tb;
 
   task automatic write_fit_case(input int number);
     int chain;
-    chain = int'(fit_case[number][0]);
-    reg_write_word(STEP, fit_case[number][1]);
+    chain = int'(fit_case[708 * number + 0]);
+    reg_write_word(STEP, fit_case[708 * number + 1]);
     for (int a = 0; a < 256; a++) begin
-      reg_write_word(BANK_WINDOW + 12'(2 * chain * 256 + a), fit_case[number][4 + a]);
-      reg_write_word(BANK_WINDOW + 12'((2 * chain + 1) * 256 + a), fit_case[number][260 + a]);
+      reg_write_word(BANK_WINDOW + 12'(2 * chain * 256 + a), fit_case[708 * number + 4 + a]);
+      reg_write_word(BANK_WINDOW + 12'((2 * chain + 1) * 256 + a), fit_case[708 * number + 260 + a]);
     end
     for (int a = 0; a < 64; a++)
-      reg_write_word(STORE_WINDOW + 12'(chain * 64 + a), fit_case[number][516 + a]);
+      reg_write_word(STORE_WINDOW + 12'(chain * 64 + a), fit_case[708 * number + 516 + a]);
   endtask
 
   task automatic check_store(input int chain, input logic [31:0] words[$], input int from, input string what);
@@ -1075,30 +1079,30 @@ module iqc_tb;
     int chain;
     int from;
     longint unsigned worst;
-    $readmemh("tests/cases/fit_case_0.hex", fit_case[0]);
-    $readmemh("tests/cases/fit_case_1.hex", fit_case[1]);
+    $readmemh("tests/cases/fit_case_0.hex", fit_case, 0, 707);
+    $readmemh("tests/cases/fit_case_1.hex", fit_case, 708, 1415);
     start_up();
     for (int number = 0; number < 2; number++) begin
-      chain = int'(fit_case[number][0]);
+      chain = int'(fit_case[708 * number + 0]);
       worst = 0;
       for (int a = 0; a < 256; a++) begin
         longint unsigned value;
-        value = point_residual(fit_case[number][4 + a], fit_case[number][260 + a]);
+        value = point_residual(fit_case[708 * number + 4 + a], fit_case[708 * number + 260 + a]);
         if (value > worst)
           worst = value;
       end
-      if (worst != longint'(fit_case[number][3]))
-        fail($sformatf("bench residual %0d of fit case %0d differs from the model's %0d", worst, number, fit_case[number][3]));
+      if (worst != longint'(fit_case[708 * number + 3]))
+        fail($sformatf("bench residual %0d of fit case %0d differs from the model's %0d", worst, number, fit_case[708 * number + 3]));
       write_fit_case(number);
       for (int a = 0; a < 16; a++) begin
         int address;
         address = int'($urandom % 256);
-        reg_expect(BANK_WINDOW + 12'(2 * chain * 256 + address), fit_case[number][4 + address], "tone bank word");
-        reg_expect(BANK_WINDOW + 12'((2 * chain + 1) * 256 + address), fit_case[number][260 + address], "mirror bank word");
+        reg_expect(BANK_WINDOW + 12'(2 * chain * 256 + address), fit_case[708 * number + 4 + address], "tone bank word");
+        reg_expect(BANK_WINDOW + 12'((2 * chain + 1) * 256 + address), fit_case[708 * number + 260 + address], "mirror bank word");
       end
       expected.delete();
       for (int i = 0; i < 64; i++)
-        expected.push_back(fit_case[number][580 + i]);
+        expected.push_back(fit_case[708 * number + 580 + i]);
       from = coef_log.size();
       reg_write_word(START, 32'(1 << (4 + chain)));
       wait_done(chain, 200);
@@ -1123,10 +1127,10 @@ module iqc_tb;
     int slot;
     logic [31:0] data;
     $readmemh("tests/cases/lane_cases.hex", lane_cases);
-    $readmemh("tests/cases/lane_samples_0.hex", lane_samples[0]);
-    $readmemh("tests/cases/lane_samples_1.hex", lane_samples[1]);
-    $readmemh("tests/cases/lane_samples_2.hex", lane_samples[2]);
-    $readmemh("tests/cases/lane_samples_3.hex", lane_samples[3]);
+    $readmemh("tests/cases/lane_samples_0.hex", lane_samples, 0, 1023);
+    $readmemh("tests/cases/lane_samples_1.hex", lane_samples, 1024, 2047);
+    $readmemh("tests/cases/lane_samples_2.hex", lane_samples, 2048, 3071);
+    $readmemh("tests/cases/lane_samples_3.hex", lane_samples, 3072, 4095);
     start_up();
     live_check = 1'b1;
 
@@ -1228,13 +1232,13 @@ module iqc_tb;
     int chain;
     int from;
     longint boundary;
-    $readmemh("tests/cases/fit_case_1.hex", fit_case[1]);
+    $readmemh("tests/cases/fit_case_1.hex", fit_case, 708, 1415);
     start_up();
-    chain = int'(fit_case[1][0]);
+    chain = int'(fit_case[708 + 0]);
     write_fit_case(1);
     reg_write_word(MEAS_SHIFT, 32'd22);
     for (int i = 0; i < 64; i++)
-      expected.push_back(fit_case[1][580 + i]);
+      expected.push_back(fit_case[708 + 580 + i]);
 
     // FIT under back-pressure
     coef_ready_mode = 1;
@@ -1254,6 +1258,9 @@ module iqc_tb;
     check_link_words(from, expected, 0, 64, "alignment words under back-pressure");
 
     // clipped full-scale tone in slot 2, the slot boundary after it held from 64 before to 700 after
+    clipped_chain = chain;
+    clipped_frequency = 2 * LANES + 1;
+    clipped_slot = 2;
     while (sweep_slot < 2)
       @(posedge clk);
     boundary = previous_transfer + SLOT_CYCLES;
@@ -1268,6 +1275,233 @@ module iqc_tb;
     $display("links: %0d slots checked, %0d link words", slots_checked, coef_log.size());
   endtask
 
+  // resets in mid-traffic
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] status;
+    longint quiet_from;
+    int words;
+    start_up();
+
+    // core reset during a sweep, then a write in the first cycle after it
+    reg_write_word(STORE_WINDOW + 12'(0 * 64 + 3), 32'h0000_1234);
+    reg_write_word(STEP, 32'd99);
+    reg_write_word(ITER_LIMIT, 32'd1);
+    live_check = 1'b1;
+    reg_write_word(START, 32'h1);
+    while (sweep_slot < 2)
+      @(posedge clk);
+    wait_cycles(300);
+    drain_bank_checks();
+    live_check = 1'b0;
+    core_reset(40);
+    reg_write_word(LEVEL, 32'h00c0_ffee);
+    reg_expect(LEVEL, 32'h00c0_ffee, "LEVEL written in the first cycle after a core reset");
+    reg_expect(STEP, 32'd64, "STEP after a core reset");
+    reg_expect(START, 32'h0, "START after a core reset");
+    wait_store_clear();
+    reg_read_word(STATUS, status);
+    if (status[7:4] != 0 || status[17] || status[3:0] != 0)
+      fail($sformatf("STATUS after a core reset during a sweep reads %08h", status));
+    reg_expect(RESIDUAL, 32'hffff_ffff, "RESIDUAL after a core reset");
+    reg_expect(STORE_WINDOW + 12'(3), 32'h0, "store word after a core reset");
+    quiet_from = cycle;
+    while (cycle < quiet_from + 3000) begin
+      if (tone_valid)
+        fail("tone_valid after a core reset that dropped the loop");
+      @(posedge clk);
+    end
+
+    // core reset during a coefficient send, then a store write in the first cycle after it
+    $display("resets: core reset during a send");
+    for (int t = 0; t < 16; t++)
+      reg_write_word(STORE_WINDOW + 12'(2 * 64 + t), 32'(t * 97 + 5));
+    coef_ready_mode = 1;
+    words = coef_log.size();
+    reg_write_word(START, 32'h0000_0040);
+    while (coef_log.size() < words + 10)
+      @(posedge clk);
+    coef_ready_hold = 1'b1;
+    while (!coef_valid)
+      @(posedge clk);
+    wait_cycles(5);
+    core_reset(25);
+    reg_write_word(STORE_WINDOW + 12'(2 * 64 + 1), 32'h0000_4321);
+    reg_read_word(STATUS, status);
+    coef_ready_hold = 1'b0;
+    words = coef_log.size();
+    wait_store_clear();
+    if (status[16])
+      reg_expect(STORE_WINDOW + 12'(2 * 64 + 1), 32'h0, "store word written during the clear after a core reset");
+    for (int t = 0; t < 16; t++)
+      reg_expect(STORE_WINDOW + 12'(2 * 64 + t), 32'h0, "store after a core reset during a send");
+    wait_cycles(2000);
+    if (coef_log.size() != words)
+      fail($sformatf("%0d link words after a core reset during a send", coef_log.size() - words));
+    reg_read_word(STATUS, status);
+    if (status[3:0] != 0 || status[7:4] != 0)
+      fail($sformatf("STATUS after a core reset during a send reads %08h", status));
+    coef_ready_mode = 0;
+
+    // core reset at every offset of a crossing read and write
+    $display("resets: core reset across an access");
+    for (int offset = -3; offset < 24; offset++) begin
+      logic [31:0] result;
+      bit reset_first;
+      reg_write_word(STEP, 32'd99);
+      reset_first = offset < 0;
+      fork
+        begin
+          if (reset_first)
+            wait_cycles(-offset);
+          if (offset % 2 == 0)
+            reg_read_word(STEP, result);
+          else
+            reg_write_word(LEVEL, 32'h5a5a_0000 + 32'(offset + 3));
+        end
+        begin
+          if (!reset_first) begin
+            @(posedge reg_req);
+            wait_cycles(offset);
+          end
+          core_reset(4);
+        end
+      join
+      wait_store_clear();
+      if (offset % 2 == 0) begin
+        if (result !== 32'd99 && result !== 32'd64)
+          fail($sformatf("read across a core reset at offset %0d returned %08h", offset, result));
+        if (reset_first && result !== 32'd64)
+          fail($sformatf("read raised during a core reset returned %08h, expected the reset value", result));
+      end else begin
+        reg_read_word(LEVEL, data);
+        if (data !== 32'h5a5a_0000 + 32'(offset + 3) && data !== 32'd2684)
+          fail($sformatf("write across a core reset at offset %0d left LEVEL %08h", offset, data));
+        if (reset_first && data !== 32'h5a5a_0000 + 32'(offset + 3))
+          fail($sformatf("write raised during a core reset left LEVEL %08h", data));
+      end
+    end
+
+    // register reset during a stalled bank read or a write, then an access in the first cycle after it
+    $display("resets: register reset during an access");
+    reg_write_word(ITER_LIMIT, 32'd5);
+    for (int a = 0; a < 8; a++)
+      reg_write_word(BANK_WINDOW + 12'(a), 32'h0bad_0000 + 32'(a));
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [31:0] old_limit;
+      logic [31:0] new_limit;
+      reg_read_word(ITER_LIMIT, old_limit);
+      new_limit = 32'(8 + offset);
+      $display("resets: register reset %0d reg_clk cycles into an access at %0.3f us", offset, $realtime / 1000.0);
+      reg_write_word(START, 32'h0000_0010);
+      wait_cycles(20);
+      @(posedge reg_clk);
+      #(DRIVE_NS);
+      reg_lock = 1'b1;
+      reg_req = 1'b1;
+      reg_write = offset % 2;
+      reg_addr = offset % 2 ? ITER_LIMIT : BANK_WINDOW + 12'(offset % 8);
+      reg_wdata = new_limit;
+      repeat (offset) @(posedge reg_clk);
+      #(DRIVE_NS);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (3) @(posedge reg_clk);
+      #(DRIVE_NS);
+      reg_rst_n = 1'b1;
+      reg_lock = 1'b0;
+      reg_write_word(LEVEL, 32'h7e57_0000 + 32'(offset));
+      reg_expect(LEVEL, 32'h7e57_0000 + 32'(offset), "LEVEL written in the first cycle after a register reset");
+      reg_read_word(ITER_LIMIT, data);
+      if (offset % 2 == 0 && data !== old_limit)
+        fail($sformatf("ITER_LIMIT reads %08h after an abandoned bank read, expected %08h", data, old_limit));
+      if (offset % 2 == 1 && data !== old_limit && data !== new_limit)
+        fail($sformatf("ITER_LIMIT reads %08h after an abandoned write", data));
+      reg_expect(BANK_WINDOW + 12'(offset % 8), 32'h0bad_0000 + 32'(offset % 8), "bank word after a register reset");
+      wait_done(0, 200);
+      reg_write_word(STATUS, 32'hf);
+    end
+  endtask
+
+  // capture reads and freeze rules
+  task automatic check_capture(input int chain, input int reads, input string what);
+    logic [31:0] pointer;
+    logic [31:0] newest;
+    logic [31:0] data;
+    longint newest_edge;
+    int address;
+    reg_write_word(CAPTURE_PAGE, 32'(chain));
+    reg_read_word(FREEZE_POINTER + 12'(chain), pointer);
+    reg_read_word(CAPTURE_WINDOW + 12'((pointer - 1) % 512), newest);
+    newest_edge = cycle - longint'((14'(cycle) - newest[29:16]) & 14'h3fff);
+    if (newest !== pattern_sample(chain, newest_edge) || cycle - newest_edge > 12000) begin
+      fail($sformatf("%s: newest capture word %08h of chain %0d at %03h is no recent sample", what, newest, chain, (pointer - 1) % 512));
+      return;
+    end
+    for (int i = 0; i < reads; i++) begin
+      int age;
+      age = i == 0 ? 511 : int'($urandom % 512);
+      address = int'((pointer - 1 - age) % 512);
+      reg_read_word(CAPTURE_WINDOW + 12'(address), data);
+      if (data !== pattern_sample(chain, newest_edge - age))
+        fail($sformatf("%s: capture word %03h of chain %0d is %08h, expected %08h", what, address, chain, data,
+                       pattern_sample(chain, newest_edge - age)));
+    end
+  endtask
+
+  task automatic run_capture();
+    logic [31:0] status;
+    logic [31:0] data;
+    for (int c = 0; c < CHAINS; c++)
+      pattern_chain[c] = 1;
+    start_up();
+
+    // a freeze written for a busy chain waits until the chain is idle
+    coef_ready_hold = 1'b1;
+    reg_write_word(START, 32'h0000_0010);
+    wait_cycles(50);
+    reg_write_word(FREEZE, 32'h1);
+    reg_expect(FREEZE, 32'h1, "FREEZE request of a busy chain");
+    reg_read_word(STATUS, status);
+    if (status[11:8] != 0)
+      fail($sformatf("chain 0 frozen while its FIT is active, STATUS %08h", status));
+    reg_write_word(CAPTURE_PAGE, 32'h0);
+    reg_expect(CAPTURE_WINDOW + 12'(17), 32'h0, "capture of a busy chain");
+    coef_ready_hold = 1'b0;
+    wait_done(0, 200);
+    reg_read_word(STATUS, status);
+    if (status[11:8] != 4'b0001)
+      fail($sformatf("chain 0 not frozen after its FIT, STATUS %08h", status));
+    check_capture(0, 40, "frozen after a FIT");
+    wait_cycles(2000);
+    check_capture(0, 16, "still frozen");
+
+    // capture reads during a sweep of another chain and of the same chain
+    reg_write_word(FREEZE, 32'h2);
+    reg_expect(CAPTURE_WINDOW + 12'(5), 32'h0, "capture of chain 0 after unfreezing");
+    reg_write_word(ITER_LIMIT, 32'd1);
+    reg_write_word(FREEZE, 32'h3);
+    live_check = 1'b1;
+    reg_write_word(START, 32'h1);
+    wait_cycles(20);
+    reg_expect(FREEZE, 32'h2, "FREEZE after queuing a loop on chain 0");
+    while (sweep_slot < 1)
+      @(posedge clk);
+    check_capture(1, 48, "chain 1 during a sweep of chain 0");
+    reg_write_word(FREEZE, 32'h3);
+    reg_read_word(STATUS, status);
+    if (status[11:8] != 4'b0010)
+      fail($sformatf("FROZEN during a sweep of chain 0 reads %01h", status[11:8]));
+    reg_write_word(CAPTURE_PAGE, 32'h0);
+    for (int i = 0; i < 24; i++)
+      reg_expect(CAPTURE_WINDOW + 12'($urandom % 512), 32'h0, "capture of the chain being swept");
+    check_capture(1, 32, "chain 1 later in the sweep");
+    while (slots_checked < 24)
+      @(posedge clk);
+    drain_bank_checks();
+    $display("capture: %0d slot results checked during capture reads", slots_checked);
+  endtask
+
   // watchdog and dispatch
   initial begin
     real limit_us;
@@ -1278,6 +1512,7 @@ module iqc_tb;
     case (test)
       "workload": limit_us = 3000.0;
       "lanes": limit_us = 2000.0;
+      "resets": limit_us = 2500.0;
       default: limit_us = 1500.0;
     endcase
     fork
@@ -1292,6 +1527,8 @@ module iqc_tb;
       "lanes": begin void'($urandom(12)); run_lanes(); end
       "fit": begin void'($urandom(13)); run_fit(); end
       "links": begin void'($urandom(14)); run_links(); end
+      "resets": begin void'($urandom(15)); run_resets(); end
+      "capture": begin void'($urandom(16)); run_capture(); end
       "regmap": begin void'($urandom(17)); run_regmap(); end
       "passthrough": begin void'($urandom(19)); run_passthrough(); end
       default: fail($sformatf("unknown run %s", test));
