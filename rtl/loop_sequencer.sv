@@ -149,6 +149,13 @@ module loop_sequencer (
 
   // slot schedule
   assign transfer = tone_valid && tone_ready;
+
+  // slot fields leave in the transfer cycle, so that sample 0 is the one taken at the next edge
+  assign slot_start = transfer;
+  assign slot_chain = tone_data[31:30];
+  assign slot_gain = tone_data[29:28];
+  assign slot_f0 = tone_data[27:22];
+  assign slot_count = tone_data[21:19];
   assign schedule_left = 7'd64 - schedule_f0;
   assign schedule_count = (schedule_left < LANE_STEP) ? schedule_left[2:0] : LANE_STEP[2:0];
   assign schedule_next = schedule_f0 + LANE_STEP;
@@ -168,11 +175,6 @@ module loop_sequencer (
       send_start <= 1'b0;
       tone_valid <= 1'b0;
       tone_data <= '0;
-      slot_start <= 1'b0;
-      slot_chain <= 2'd0;
-      slot_gain <= 2'd0;
-      slot_f0 <= 6'd0;
-      slot_count <= 3'd0;
       slot_timer <= '0;
       schedule_gain <= 2'd0;
       schedule_f0 <= 7'd0;
@@ -184,17 +186,12 @@ module loop_sequencer (
     end else begin
       fit_start <= 1'b0;
       send_start <= 1'b0;
-      slot_start <= transfer;
 
       // tone link
       slot_timer <= slot_timer + 10'd1;
       if (transfer) begin
         tone_valid <= 1'b0;
         slot_timer <= 10'd0;
-        slot_chain <= tone_data[31:30];
-        slot_gain <= tone_data[29:28];
-        slot_f0 <= tone_data[27:22];
-        slot_count <= tone_data[21:19];
       end
 
       if (slot_written) begin
