@@ -1,8 +1,8 @@
 PYTHON ?= python3
 
-.PHONY: ci model-test cases lint
+.PHONY: ci model-test cases bench
 
-ci: model-test cases
+ci: model-test cases bench
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -10,3 +10,6 @@ model-test:
 cases:
 	$(PYTHON) tests/cases/generate.py
 	git diff --exit-code -- tests/cases
+
+bench:
+	signoff run signoff/iqc_engine.toml --only lock,design,bench --out build/signoff/ci-bench
