@@ -1,6 +1,6 @@
 package iqc_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int CHAINS = 4;
   localparam int GAINS = 4;
   localparam int POINTS = 64;
