@@ -195,7 +195,7 @@ module iqc_tb;
   // test vectors
   logic [31:0]  lane_cases[0:47];
   logic [127:0] lane_samples[0:4095];
-  logic [31:0]  fit_case[0:1415];
+  logic [31:0]  fit_case[0:4247];
   logic [15:0]  fe_cosine[0:511];
   logic [8:0]   fe_phase[0:1023];
   logic [31:0]  fe_imbalance[0:95];
@@ -1081,8 +1081,12 @@ module iqc_tb;
     longint unsigned worst;
     $readmemh("tests/cases/fit_case_0.hex", fit_case, 0, 707);
     $readmemh("tests/cases/fit_case_1.hex", fit_case, 708, 1415);
+    $readmemh("tests/cases/fit_case_2.hex", fit_case, 1416, 2123);
+    $readmemh("tests/cases/fit_case_3.hex", fit_case, 2124, 2831);
+    $readmemh("tests/cases/fit_case_4.hex", fit_case, 2832, 3539);
+    $readmemh("tests/cases/fit_case_5.hex", fit_case, 3540, 4247);
     start_up();
-    for (int number = 0; number < 2; number++) begin
+    for (int number = 0; number < 6; number++) begin
       chain = int'(fit_case[708 * number + 0]);
       worst = 0;
       for (int a = 0; a < 256; a++) begin
@@ -1480,22 +1484,24 @@ module iqc_tb;
     reg_write_word(FREEZE, 32'h2);
     reg_expect(CAPTURE_WINDOW + 12'(5), 32'h0, "capture of chain 0 after unfreezing");
     reg_write_word(ITER_LIMIT, 32'd1);
-    reg_write_word(FREEZE, 32'h3);
+    reg_write_word(FREEZE, 32'hb);
     live_check = 1'b1;
     reg_write_word(START, 32'h1);
     wait_cycles(20);
-    reg_expect(FREEZE, 32'h2, "FREEZE after queuing a loop on chain 0");
+    reg_expect(FREEZE, 32'ha, "FREEZE after queuing a loop on chain 0");
     while (sweep_slot < 1)
       @(posedge clk);
     check_capture(1, 48, "chain 1 during a sweep of chain 0");
-    reg_write_word(FREEZE, 32'h3);
+    check_capture(3, 48, "chain 3 during a sweep of chain 0");
+    reg_write_word(FREEZE, 32'hb);
     reg_read_word(STATUS, status);
-    if (status[11:8] != 4'b0010)
+    if (status[11:8] != 4'b1010)
       fail($sformatf("FROZEN during a sweep of chain 0 reads %01h", status[11:8]));
     reg_write_word(CAPTURE_PAGE, 32'h0);
     for (int i = 0; i < 24; i++)
       reg_expect(CAPTURE_WINDOW + 12'($urandom % 512), 32'h0, "capture of the chain being swept");
     check_capture(1, 32, "chain 1 later in the sweep");
+    check_capture(3, 32, "chain 3 later in the sweep");
     while (slots_checked < 24)
       @(posedge clk);
     drain_bank_checks();
@@ -1513,6 +1519,7 @@ module iqc_tb;
       "workload": limit_us = 3000.0;
       "lanes": limit_us = 2000.0;
       "resets": limit_us = 2500.0;
+      "fit": limit_us = 5000.0;
       default: limit_us = 1500.0;
     endcase
     fork
