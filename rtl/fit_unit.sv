@@ -116,7 +116,8 @@ module fit_unit (
   op_t                op_write;
   logic signed [18:0] a_next;
   logic signed [17:0] b_next;
-  logic signed [18:0] a_operand;
+  logic signed [19:0] a_signed;
+  logic signed [19:0] a_operand;
   logic signed [17:0] b_operand;
   logic signed [36:0] product;
   logic               pipe_empty;
@@ -124,7 +125,6 @@ module fit_unit (
 
   logic signed [65:0] accumulator;
   logic signed [65:0] base_value;
-  logic signed [65:0] addend;
   logic signed [65:0] accumulator_next;
   logic signed [32:0] pr;
   logic signed [32:0] pi;
@@ -576,10 +576,21 @@ module fit_unit (
     end
   end
 
+  // An accumulator op takes its product already gated and negated, so that the
+  // 66-bit add has no operand logic in front of it. Ring ops keep the raw product.
+  always_comb begin
+    a_signed = 20'(a_next);
+    if (issue.ring == RING_NONE && !issue.add) begin
+      a_signed = '0;
+    end else if (issue.ring == RING_NONE && issue.subtract) begin
+      a_signed = -20'(a_next);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    a_operand <= a_next;
+    a_operand <= a_signed;
     b_operand <= b_next;
-    product <= a_operand * b_operand;
+    product <= 37'(a_operand * b_operand);
   end
 
   // accumulator
@@ -591,12 +602,7 @@ module fit_unit (
       BASE_SHIFT_DOWN_EIGHT: base_value = accumulator >>> 8;
       default: base_value = accumulator;
     endcase
-    addend = op_write.add ? 66'(product) : 66'sd0;
-    if (op_write.subtract) begin
-      accumulator_next = base_value - addend;
-    end else begin
-      accumulator_next = base_value + addend;
-    end
+    accumulator_next = base_value + 66'(product);
   end
 
   always_ff @(posedge gated_clk) begin
