@@ -1,9 +1,21 @@
+DESIGN := iqc_engine
+BUILD := build/$(DESIGN)
+CONFIG := signoff/$(DESIGN).toml
 PYTHON ?= python3
+STAGE := $(PYTHON) scripts/stage.py
+OPENROAD := openroad -exit -no_init
+export TMPDIR := /tmp
 
-.PHONY: ci model-test cases bench
+RTL := rtl/iqc_pkg.sv $(filter-out rtl/iqc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/func.sdc constraints/shift.sdc
+SETUP := flow/setup.tcl
+SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-ci: model-test cases bench
+.PHONY: ci model-test cases bench mutants synth floorplan place groute early floorplan-check picture clean
 
+ci: model-test cases bench mutants place early floorplan-check
+
+# model and generated inputs
 model-test:
 	$(PYTHON) -m pytest -q model
 
@@ -11,5 +23,43 @@ cases:
 	$(PYTHON) tests/cases/generate.py
 	git diff --exit-code -- tests/cases
 
+# bench and mutants under sign-off
 bench:
-	signoff run signoff/iqc_engine.toml --only lock,design,bench --out build/signoff/ci-bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci-bench
+
+mutants:
+	signoff run $(CONFIG) -j 8 --only mutants --out build/signoff/ci-mutants
+
+# flow stages, each redone only when the content of its inputs changes
+synth:
+	$(STAGE) synth --build $(BUILD) --inputs $(RTL) flow/synth.tcl --outputs $(BUILD)/synth.v -- \
+	  yosys -c flow/synth.tcl
+
+floorplan: synth
+	$(STAGE) floorplan --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC) \
+	  --outputs $(BUILD)/floorplan.odb -- $(OPENROAD) flow/floorplan.tcl
+
+place: floorplan
+	$(STAGE) place --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/floorplan.odb $(SETUP) flow/place.tcl $(SDC) \
+	  --outputs $(BUILD)/place.odb -- $(OPENROAD) flow/place.tcl
+
+groute: place
+	$(STAGE) groute --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/place.odb $(SETUP) flow/groute.tcl $(SDC) \
+	  --outputs $(BUILD)/groute.odb -- $(OPENROAD) flow/groute.tcl
+
+# checks on the placed design
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff/ci-early
+
+floorplan-check: place
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.odb $(BUILD)/floorplan.odb
+
+picture: place
+	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place_boxes.txt $(OPENROAD) flow/picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/place_boxes.txt -rd picture=runs/place.png
+
+clean:
+	rm -rf $(BUILD)

@@ -52,9 +52,6 @@
       "sync": false
     }
   ],
-  "defines": [
-    "FUNCTIONAL"
-  ],
   "bench": {
     "top": "iqc_tb",
     "files": [
@@ -64,11 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
-    "defines": [
-      "FUNCTIONAL"
-    ],
-    "timescale": "1ns/1ps",
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=lanes",
@@ -78,7 +71,8 @@
       "+test=capture",
       "+test=passthrough",
       "+test=regmap"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/iqc_model.py",
@@ -91,7 +85,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": {

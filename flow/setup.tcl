@@ -60,4 +60,4 @@ proc save_stage {name} {
   file rename -force $build/$name.odb.tmp $build/$name.odb
 }
 
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 *probe*}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,0 +1,129 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+# Facing pairs share a channel of rows for their port registers, so the pin
+# edges keep only a narrow halo and the pins of the lower macro face up.
+set pair_gap 80.0
+set pair_spacing 40.0
+set pin_halo 10.0
+set edge_halo 40.0
+
+proc place_pair_stack {insts x bottom} {
+  global pair_gap pair_spacing dbu
+  set y $bottom
+  foreach {lower upper} $insts {
+    set height [expr {[[$lower getMaster] getHeight] / double($dbu)}]
+    place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX
+    set y [expr {$y + $height + $pair_gap}]
+    place_macro -macro_name [$upper getName] -location [list $x $y] -orientation R0
+    set y [expr {$y + $height + $pair_spacing}]
+  }
+  return [expr {$y - $pair_spacing}]
+}
+
+proc stack_height {insts} {
+  global pair_gap pair_spacing dbu
+  set height 0.0
+  foreach inst $insts {
+    set height [expr {$height + [[$inst getMaster] getHeight] / double($dbu)}]
+  }
+  set pairs [expr {[llength $insts] / 2}]
+  return [expr {$height + $pairs * $pair_gap + ($pairs - 1) * $pair_spacing}]
+}
+
+# delay lines on the west edge from the south corner, chains 0 and 1 in the lower pair
+set delay_lines [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set delay_top [place_pair_stack $delay_lines $core_left $core_bottom]
+
+# banks along the north edge, tone and mirror of one chain facing each other
+set banks [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
+set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_bottom [expr {$core_top - [stack_height [lrange $banks 0 3]]}]
+place_pair_stack [lrange $banks 0 3] $core_left $bank_bottom
+place_pair_stack [lrange $banks 4 7] [expr {$core_left + $bank_width + $edge_halo}] $bank_bottom
+
+# coefficient store in the band between, pins up towards the fit unit
+set coefficients [lindex [macros_of RM_IHPSG13_1P_256x16_c2_bm_bist] 0]
+place_macro -macro_name [$coefficients getName] -location [list $core_left [expr {$delay_top + $edge_halo}]] -orientation MX
+
+# halos as hard blockages, narrow on the pin edge
+proc blockage {x1 y1 x2 y2} {
+  global block dbu core_left core_bottom core_right core_top
+  set x1 [expr {max($x1, $core_left)}]
+  set y1 [expr {max($y1, $core_bottom)}]
+  set x2 [expr {min($x2, $core_right)}]
+  set y2 [expr {min($y2, $core_top)}]
+  if {$x2 > $x1 && $y2 > $y1} {
+    odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  }
+}
+
+foreach inst [concat $delay_lines $banks [list $coefficients]] {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  set south $edge_halo
+  set north $edge_halo
+  if {[$inst getOrient] eq "MX"} {
+    set north $pin_halo
+  } else {
+    set south $pin_halo
+  }
+  blockage [expr {$x1 - $edge_halo}] [expr {$y1 - $south}] [expr {$x2 + $edge_halo}] [expr {$y2 + $north}]
+  $inst setPlacementStatus FIRM
+}
+
+# Pass-through corridor on the east edge. Its register stands at half height,
+# so both halves of the bus see the same wire. The corridor is a soft blockage:
+# global placement keeps logic out, while repair may still put repeaters there.
+set corridor_width 150.0
+set corridor_left [expr {$core_right - $corridor_width}]
+set tx_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_tx_stage.* [$inst getName]]} {
+    lappend tx_flops [list [$inst getName] $inst]
+  }
+}
+set tx_flops [lsort -dictionary -index 0 $tx_flops]
+set flop_width [expr {[[[lindex $tx_flops 0 1] getMaster] getWidth] / double($dbu)}]
+set columns [expr {int(floor($corridor_width / $flop_width))}]
+set band_rows [expr {int(ceil([llength $tx_flops] / double($columns)))}]
+set band_bottom [expr {$core_bottom + floor(($core_height - $band_rows * $row_height) / 2.0 / $row_height) * $row_height}]
+set band_top [expr {$band_bottom + $band_rows * $row_height}]
+set column_left [expr {$core_right - $columns * $flop_width}]
+for {set bit 0} {$bit < [llength $tx_flops]} {incr bit} {
+  set inst [lindex $tx_flops $bit 1]
+  set x [expr {$column_left + ($bit / $band_rows) * $flop_width}]
+  set y [expr {$band_bottom + ($bit % $band_rows) * $row_height}]
+  set row [expr {round(($y - $core_bottom) / $row_height)}]
+  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+set corridor [odb::dbBlockage_create $block [expr {round($corridor_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]]
+$corridor setSoft
+puts [format "macros: %d delay lines, %d banks, corridor %.1f um, %d pass-through flops in %d rows" \
+  [llength $delay_lines] [llength $banks] $corridor_width [llength $tx_flops] $band_rows]

@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the flow's settings to the floorplan and scan targets."""
+
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    sys.exit(subprocess.run(["openroad", "-python", "-exit", __file__, *sys.argv[1:]]).returncode)
+
+ROOT = Path(__file__).resolve().parent.parent
+UTILIZATION = 0.52
+ASPECT = 2.0 / 3.0
+PIN_HALO = 10.0
+EDGE_HALO = 40.0
+PAIR_GAP = 80.0
+CORRIDOR = (110.0, 250.0)
+CHAINS = 8
+BALANCE = 0.10
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+WEST = ("clk", "rst_n", "rx_data", "coef_")
+EAST = ("reg_", "tone_", "scan_")
+SKIPPED = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+
+failures = []
+
+
+def expect(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    return db.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box(block, shape):
+    return tuple(microns(block, value) for value in (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def pin_edge(inst):
+    # the kit's SRAMs have every signal pin on the bottom edge of the unrotated macro
+    return "north" if inst.getOrient() == "MX" else "south"
+
+
+def halo_box(block, inst):
+    x1, y1, x2, y2 = box(block, inst.getBBox())
+    south = PIN_HALO if pin_edge(inst) == "south" else EDGE_HALO
+    north = PIN_HALO if pin_edge(inst) == "north" else EDGE_HALO
+    return (x1 - EDGE_HALO, y1 - south, x2 + EDGE_HALO, y2 + north)
+
+
+def utilization(block):
+    core = box(block, block.getCoreArea())
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName().startswith(SKIPPED) or inst.getName().startswith("spare"):
+            continue
+        area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    return area / ((core[2] - core[0]) * (core[3] - core[1])), core
+
+
+def check_outline(floorplan):
+    used, core = utilization(floorplan)
+    width, height = core[2] - core[0], core[3] - core[1]
+    expect(abs(used - UTILIZATION) <= 0.01, f"floorplan utilization {used:.3f}, target {UTILIZATION}")
+    expect(abs(width / height - ASPECT) <= 0.01, f"core {width:.1f} x {height:.1f} um is not 2:3")
+    return used
+
+
+def check_macros(block, core):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    expect(len(macros) == 13, f"{len(macros)} macros, 13 expected")
+    grid = block.getTech().getManufacturingGrid() or 1
+    for inst in macros:
+        bounds = box(block, inst.getBBox())
+        expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED", "COVER"), f"{inst.getName()} is {inst.getPlacementStatus()}")
+        expect(bounds[0] >= core[0] and bounds[1] >= core[1] and bounds[2] <= core[2] and bounds[3] <= core[3], f"{inst.getName()} leaves the core")
+        x, y = inst.getLocation()
+        expect(x % grid == 0 and y % grid == 0, f"{inst.getName()} is off the manufacturing grid")
+        for other in macros:
+            if other.getName() < inst.getName():
+                expect(not overlap(bounds, box(block, other.getBBox())), f"{inst.getName()} overlaps {other.getName()}")
+
+    by_kind = {}
+    for inst in macros:
+        by_kind.setdefault(inst.getMaster().getName(), []).append(inst)
+    lines = sorted(by_kind.get("RM_IHPSG13_2P_512x32_c2_bm_bist", []), key=lambda inst: inst.getBBox().yMin())
+    banks = sorted(by_kind.get("RM_IHPSG13_1P_256x32_c2_bm_bist", []), key=lambda inst: (inst.getBBox().xMin(), inst.getBBox().yMin()))
+    store = by_kind.get("RM_IHPSG13_1P_256x16_c2_bm_bist", [])
+    expect(len(lines) == 4 and len(banks) == 8 and len(store) == 1, "macro counts by kind are not 4, 8 and 1")
+
+    # facing pairs: lower macro mirrored with its pins up, 80 um between the pin edges
+    for column in (lines, banks[:4], banks[4:]):
+        lefts = {inst.getBBox().xMin() for inst in column}
+        expect(len(lefts) == 1, f"{[inst.getName() for inst in column]} do not stand in one column")
+        for lower, upper in zip(column[0::2], column[1::2]):
+            expect(lower.getOrient() == "MX" and upper.getOrient() == "R0", f"{lower.getName()} and {upper.getName()} do not face each other")
+            gap = microns(block, upper.getBBox().yMin() - lower.getBBox().yMax())
+            expect(abs(gap - PAIR_GAP) < 0.5, f"{lower.getName()} and {upper.getName()} are {gap:.2f} um apart")
+    if lines:
+        expect(abs(microns(block, lines[0].getBBox().xMin()) - core[0]) < 0.5, "delay lines are not on the west edge")
+    if lines and banks and store:
+        top_of_lines = max(inst.getBBox().yMax() for inst in lines)
+        bottom_of_banks = min(inst.getBBox().yMin() for inst in banks)
+        expect(top_of_lines < store[0].getBBox().yMin() and store[0].getBBox().yMax() < bottom_of_banks,
+               "the coefficient store is not between the delay lines and the banks")
+    return macros
+
+
+def check_cells(block, core, macros):
+    halos = [(inst.getName(), halo_box(block, inst)) for inst in macros]
+    corridor_left = core[2] - CORRIDOR[1]
+    nearest_macro = max(microns(block, inst.getBBox().xMax()) for inst in macros)
+    width = core[2] - max(nearest_macro + EDGE_HALO, corridor_left)
+    expect(core[2] - nearest_macro - EDGE_HALO >= CORRIDOR[0], f"the east corridor is only {core[2] - nearest_macro - EDGE_HALO:.1f} um wide")
+    in_halo, in_corridor, tx_rows = [], [], []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(SKIPPED):
+            continue
+        bounds = box(block, inst.getBBox())
+        for name, halo in halos:
+            if overlap(bounds, halo):
+                in_halo.append(f"{inst.getName()} in the halo of {name}")
+                break
+        name = inst.getName()
+        if name.startswith("u_tx_stage."):
+            tx_rows.append((bounds[1] + bounds[3]) / 2)
+            expect(bounds[0] >= corridor_left, f"{name} is outside the corridor")
+        elif bounds[2] > corridor_left and not name.startswith("spare"):
+            in_corridor.append(name)
+    expect(not in_halo, f"{len(in_halo)} cells in macro halos, first {in_halo[:3]}")
+    expect(not in_corridor, f"{len(in_corridor)} cells other than the pass-through register in the corridor, first {in_corridor[:3]}")
+    expect(len(tx_rows) == 256, f"{len(tx_rows)} pass-through flops, 256 expected")
+    if tx_rows:
+        middle = (min(tx_rows) + max(tx_rows)) / 2
+        expect(abs(middle - (core[1] + core[3]) / 2) < 0.05 * (core[3] - core[1]), f"the pass-through register stands at {middle:.0f} um, not at half height")
+    return width
+
+
+def pin_shapes(block, bterm):
+    for pin in bterm.getBPins():
+        for shape in pin.getBoxes():
+            yield shape.getTechLayer().getName(), box(block, shape)
+
+
+def check_pins(block):
+    die = box(block, block.getDieArea())
+    sides = {}
+    tx = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            layers = {layer for layer, _ in pin_shapes(block, bterm)}
+            expect(layers == {"TopMetal1"}, f"supply pin {name} is on {sorted(layers)}, not TopMetal1")
+            continue
+        shapes = list(pin_shapes(block, bterm))
+        if not expect(len(shapes) == 1, f"{name} has {len(shapes)} pin shapes"):
+            continue
+        layer, (x1, y1, x2, y2) = shapes[0]
+        side = "west" if x1 <= die[0] + 0.01 else "east" if x2 >= die[2] - 0.01 else "south" if y1 <= die[1] + 0.01 else "north" if y2 >= die[3] - 0.01 else "inside"
+        sides[name] = (side, layer, (y1 + y2) / 2)
+        match = re.fullmatch(r"tx_(in|out)\[(\d+)\]", name)
+        if match:
+            tx.setdefault(int(match[2]), {})[match[1]] = ((x1 + x2) / 2, side, layer)
+            continue
+        wanted = "west" if name.startswith(WEST) else "east" if name.startswith(EAST) else None
+        expect(side == wanted and layer == "Metal3", f"{name} is on the {side} edge on {layer}, wanted the {wanted} edge on Metal3")
+    expect(len(tx) == 256, f"{len(tx)} pass-through bit columns, 256 expected")
+    previous = None
+    for bit in sorted(tx):
+        ends = tx[bit]
+        if not expect(set(ends) == {"in", "out"}, f"tx bit {bit} lacks a pin"):
+            continue
+        expect(ends["in"][1:] == ("north", "Metal4") and ends["out"][1:] == ("south", "Metal4"), f"tx bit {bit} pins are {ends}")
+        expect(abs(ends["in"][0] - ends["out"][0]) < 0.005, f"tx bit {bit} in and out are not in one column")
+        expect(previous is None or ends["in"][0] > previous, f"tx bit {bit} is not east of bit {bit - 1}")
+        previous = ends["in"][0]
+    register = [place for name, (side, _, place) in sides.items() if name.startswith("reg_")]
+    scan = [place for name, (side, _, place) in sides.items() if name.startswith("scan_")]
+    if register and scan:
+        expect(max(scan) < min(register), "scan pins are not south of the register port")
+
+
+def check_layers(block):
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                layer = shape.getTechLayer()
+                if layer is not None and not shape.isVia():
+                    expect(layer.getName() != "TopMetal2", f"supply {net.getName()} has a TopMetal2 wire")
+    place = (ROOT / "flow/place.tcl").read_text()
+    expect(re.search(r"set_routing_layers\s+-signal\s+Metal1-Metal5\b", place), "signal routing is not set to Metal1-Metal5")
+    expect("TopMetal2" not in (ROOT / "flow/pdn.tcl").read_text(), "the grid uses TopMetal2")
+
+
+def check_scan(block):
+    chains = []
+    for index in range(CHAINS):
+        start = block.findBTerm(f"scan_in[{index}]")
+        if not expect(start is not None and start.getNet() is not None, f"scan_in[{index}] is not connected"):
+            continue
+        net, length, last, seen = start.getNet(), 0, None, set()
+        while net is not None and net.getName() not in seen:
+            seen.add(net.getName())
+            if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+                break
+            following = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"]
+            if not following:
+                net = None
+                break
+            flop = following[0].getInst()
+            length, last = length + 1, flop.getName()
+            net = next((iterm.getNet() for iterm in flop.getITerms() if iterm.getMTerm().getName() == "Q"), None)
+        if expect(net is not None, f"chain {index} does not reach scan_out[{index}]"):
+            chains.append(length)
+            expect(last is None or "sync_meta" not in last, f"chain {index} ends on the synchroniser stage {last}")
+    scan_flops = sum(1 for inst in block.getInsts() if any(mterm.getName() == "SCD" for mterm in inst.getMaster().getMTerms()))
+    if chains:
+        expect(sum(chains) == scan_flops, f"chains hold {sum(chains)} of {scan_flops} scan flops")
+        expect(max(chains) <= (1 + BALANCE) * min(chains), f"chain lengths {chains} are not within 10%")
+    return chains
+
+
+def main():
+    placed = Path(sys.argv[1] if len(sys.argv) > 1 else "build/iqc_engine/place.odb")
+    floorplan = Path(sys.argv[2] if len(sys.argv) > 2 else placed.parent / "floorplan.odb")
+    used = check_outline(load(floorplan))
+    block = load(placed)
+    placed_used, core = utilization(block)
+    macros = check_macros(block, core)
+    corridor = check_cells(block, core, macros)
+    check_pins(block)
+    check_layers(block)
+    chains = check_scan(block)
+    print(f"floorplan utilization {100 * used:.1f}%, placed {100 * placed_used:.1f}%, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
+          f"corridor {corridor:.1f} um, scan chains {chains}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"{'FLOORPLAN FAIL' if failures else 'FLOORPLAN PASS'}: {len(failures)} failed")
+    os._exit(1 if failures else 0)
+
+
+main()
