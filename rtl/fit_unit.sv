@@ -113,12 +113,15 @@ module fit_unit (
 
   op_t                issue;
   op_t                op_multiply;
+  op_t                op_sum;
   op_t                op_write;
   logic signed [18:0] a_next;
   logic signed [17:0] b_next;
   logic signed [19:0] a_signed;
   logic signed [19:0] a_operand;
   logic signed [17:0] b_operand;
+  logic signed [29:0] partial_low;
+  logic signed [28:0] partial_high;
   logic signed [36:0] product;
   logic               pipe_empty;
   logic               rotate_read;
@@ -151,6 +154,7 @@ module fit_unit (
   logic signed [31:0] update_step;
   logic               round_carry;
   logic signed [32:0] code_sum;
+  logic [33:0]        code_carry;
   logic signed [15:0] code_new;
 
   // clocking
@@ -246,7 +250,7 @@ module fit_unit (
   );
 
   // sequencer
-  assign pipe_empty = !op_multiply.valid && !op_write.valid;
+  assign pipe_empty = !op_multiply.valid && !op_sum.valid && !op_write.valid;
   assign fetch_consume = (state == PRODUCTS) && (count == 6'd7);
   assign rotate_read = (state == PROJECT);
 
@@ -565,14 +569,16 @@ module fit_unit (
     end
   end
 
-  // multiplier, registered on both sides
+  // multiplier in two stages, registered on both sides
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_multiply <= '0;
+      op_sum <= '0;
       op_write <= '0;
     end else begin
       op_multiply <= issue;
-      op_write <= op_multiply;
+      op_sum <= op_multiply;
+      op_write <= op_sum;
     end
   end
 
@@ -590,7 +596,9 @@ module fit_unit (
   always_ff @(posedge gated_clk) begin
     a_operand <= a_signed;
     b_operand <= b_next;
-    product <= 37'(a_operand * b_operand);
+    partial_low <= a_operand * $signed({1'b0, b_operand[8:0]});
+    partial_high <= a_operand * $signed(b_operand[17:9]);
+    product <= 37'((38'(partial_high) <<< 9) + 38'(partial_low));
   end
 
   // accumulator
@@ -683,15 +691,19 @@ module fit_unit (
   // coefficient update, truncating unless the rounding carry is enabled
   assign update_step = accumulator[65:DROPPED];
   assign round_carry = accumulator[DROPPED - 1] & round_enable;
-  assign code_sum = 33'(code_old) + 33'(update_step) + 33'(round_carry);
+
+  // The carry enters below the least significant bit, so the update is one
+  // prefix adder with the rounding carry as its carry-in.
+  assign code_carry = {33'(code_old), 1'b1} + {33'(update_step), round_carry};
+  assign code_sum = code_carry[33:1];
 
   always_comb begin
-    if (code_sum > 33'sd32767) begin
-      code_new = 16'sd32767;
-    end else if (code_sum < -33'sd32768) begin
+    if (code_sum[32:15] == {18{code_sum[32]}}) begin
+      code_new = code_sum[15:0];
+    end else if (code_sum[32]) begin
       code_new = -16'sd32768;
     end else begin
-      code_new = code_sum[15:0];
+      code_new = 16'sd32767;
     end
   end
 
