@@ -4,9 +4,13 @@ create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# functional mode holds scan shift and the reset bypass off
+# Scan enable and the reset bypass are held off, as in normal operation.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -38,7 +42,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports tx_in*]
 set_output_delay {*}$core_outside -max 4.4 [get_ports tx_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports tx_out*]
 
-# clk: scan ports, idle in this mode
+# clk: scan chain ends
 set_input_delay {*}$core_outside -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 4.0 [get_ports scan_out*]
@@ -53,23 +57,25 @@ set_input_delay {*}$register_outside -min 0.0 $register_inputs
 set_output_delay {*}$register_outside -max 8.0 $register_outputs
 set_output_delay {*}$register_outside -min 0.0 $register_outputs
 
-# clk and reg_clk crossings
+# register port crossing
 set crossing_bound 8.0
 
-# Request, acknowledge, tags and the core reset level cross through two-flop
-# synchronizers, and address, write data and read data are held while they
-# cross. Each direction is bounded to one core period so that the held fields
-# settle before the synchronized request samples them, and hold is not timed.
+# Request and tag cross through two-flop synchronizers. Address, direction and write data leave one register
+# cycle before the request and are sampled two core cycles after it is captured, so with an 8 ns bound and no hold
+# check they settle at least 28 ns before they are sampled, and the tag arrives ahead of the request.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# The acknowledge, its tag, the idle level and the held read data return the same way.
+
+# Acknowledge, tag, idle and core reset levels cross through two-flop synchronizers, and the read data is sampled
+# two register cycles after the acknowledge is captured. The 8 ns bound with no hold check is shorter than the core
+# period by which the tag leads the acknowledge, so the tag is never synchronized after it.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # resets
 set resets [get_ports {rst_n reg_rst_n}]
 
-# Both resets are asserted asynchronously and released through two-flop
-# synchronizers, so they are bounded like a crossing and have no hold check.
+# Both resets are asserted asynchronously and released through two-flop synchronizers, so they are bounded
+# like a crossing and have no hold check.
 set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

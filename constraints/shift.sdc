@@ -5,9 +5,13 @@ create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# shift mode holds scan enable and the reset bypass on
+# Scan enable and the reset bypass are held on while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -23,7 +27,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
-# clk: functional ports held by the tester
+# clk: functional ports
 set core_inputs [get_ports {rx_data* coef_ready tone_ready tx_in*}]
 set core_outputs [get_ports {coef_valid coef_data* tone_valid tone_data* tx_out*}]
 set_input_delay {*}$core_outside -max 10.0 $core_inputs
@@ -31,7 +35,7 @@ set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
-# reg_clk: register port held by the tester
+# reg_clk: register port
 set register_outside [at_mean_arrival reg_clk]
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
@@ -43,7 +47,7 @@ set_output_delay {*}$register_outside -min 0.0 $register_outputs
 # resets
 set resets [get_ports {rst_n reg_rst_n}]
 
-# In scan mode the tester drives both resets straight to the flops and keeps
-# them released while shifting, so they are bounded without a hold check.
+# In scan mode the tester drives both resets straight to the flops and keeps them released while the chains
+# shift, so they are bounded without a hold check.
 set_max_delay 10.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -136,6 +136,59 @@ the ``func`` mode. The minimum input and output delay is 0 ns on every port.
      - ``clk`` in ``shift``
      -
 
+Every input, clocks and resets included, is timed as driven by the kit's ``sg13g2_buf_4``, and every output as
+driving a load of 10 fF. These figures hold in both modes and are the ones that sign-off uses, so a driver on the chip
+must be at least as strong and a load no larger. In ``func`` each reset is asynchronous and bounded to 8 ns from its
+port to the reset synchronizer, with no hold check. ``scan_in`` and ``scan_out`` are unused in ``func`` and are still
+timed with 4 ns on ``clk`` each way.
+
+In ``shift`` both clocks have a period of 40 ns and every budget counts from the mean arrival of the tester clock at
+the port registers, with a minimum delay of 0 ns as in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Driver
+     - Load
+     - Budget in ``shift``
+   * - ``clk``, ``reg_clk``
+     - ``sg13g2_buf_4``
+     -
+     - tester clock, 40 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - ``sg13g2_buf_4``
+     -
+     - 10 ns to every register, no hold check
+   * - ``scan_en``, ``scan_mode``
+     - ``sg13g2_buf_4``
+     -
+     - held at 1
+   * - ``scan_in``
+     - ``sg13g2_buf_4``
+     -
+     - input 10 ns on ``clk``
+   * - ``scan_out``
+     -
+     - 10 fF
+     - output 10 ns on ``clk``
+   * - ``rx_data``, ``coef_ready``, ``tone_ready``, ``tx_in``
+     - ``sg13g2_buf_4``
+     -
+     - input 10 ns on ``clk``
+   * - ``coef_valid``, ``coef_data``, ``tone_valid``, ``tone_data``, ``tx_out``
+     -
+     - 10 fF
+     - output 10 ns on ``clk``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``sg13g2_buf_4``
+     -
+     - input 10 ns on ``reg_clk``
+   * - ``reg_ack``, ``reg_rdata``
+     -
+     - 10 fF
+     - output 10 ns on ``reg_clk``
+
 Receive samples
 ---------------
 

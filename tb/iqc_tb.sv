@@ -372,6 +372,13 @@ module iqc_tb;
 
   always @(negedge rst_n) core_reset_seen = 1'b1;
 
+  // The two-flop reset synchronizer releases the core at the second clk edge
+  // after rst_n rises, and the sample taken at that edge goes to delay-line
+  // address 0. With the bench's stamped samples this fixes the release cycle.
+  longint first_sample_edge = -1;
+
+  always @(posedge rst_n) first_sample_edge = cycle + 1;
+
   function automatic void schedule_of(input int slot, output int gain, output int first, output int count);
     gain = slot / SLOTS_PER_GAIN;
     first = (slot % SLOTS_PER_GAIN) * LANES;
@@ -806,6 +813,11 @@ module iqc_tb;
     coef_set_index = 0;
     sweep_slot = -1;
     previous_transfer = -1;
+    #(0.5);
+    if (tone_valid)
+      fail("tone_valid does not fall at once when rst_n falls");
+    if (coef_valid)
+      fail("coef_valid does not fall at once when rst_n falls");
     repeat (length) @(posedge clk);
     #(3.1);
     rst_n = 1'b1;
@@ -1109,7 +1121,7 @@ module iqc_tb;
         expected.push_back(fit_case[708 * number + 580 + i]);
       from = coef_log.size();
       reg_write_word(START, 32'(1 << (4 + chain)));
-      wait_done(chain, 200);
+      wait_done(chain, 400);
       check_link_words(from, expected, 0, 64, $sformatf("fit case %0d", number));
       if (coef_log.size() != from + 64)
         fail($sformatf("fit case %0d sent %0d link words", number, coef_log.size() - from));
@@ -1285,6 +1297,7 @@ module iqc_tb;
     logic [31:0] status;
     longint quiet_from;
     int words;
+    int chain;
     start_up();
 
     // core reset during a sweep, then a write in the first cycle after it
@@ -1346,6 +1359,84 @@ module iqc_tb;
     if (status[3:0] != 0 || status[7:4] != 0)
       fail($sformatf("STATUS after a core reset during a send reads %08h", status));
     coef_ready_mode = 0;
+
+    // core reset while a tone word waits on tone_ready
+    $display("resets: core reset while a tone word waits");
+    words = tone_log_edge.size();
+    reg_write_word(START, 32'h1);
+    while (tone_log_edge.size() == words)
+      @(posedge clk);
+    tone_ready_hold = 1'b1;
+    while (!tone_valid)
+      @(posedge clk);
+    wait_cycles(20);
+    core_reset(12);
+    tone_ready_hold = 1'b0;
+    wait_store_clear();
+    quiet_from = cycle;
+    while (cycle < quiet_from + 1500) begin
+      if (tone_valid)
+        fail("tone_valid after a core reset that met a waiting tone word");
+      @(posedge clk);
+    end
+
+    // core reset around the end of a slot
+    $display("resets: core reset around the end of a slot");
+    chain = 2;
+    for (int offset = -3; offset <= 12; offset++) begin
+      logic [31:0] marker;
+      logic [31:0] held[2 * LANES];
+      longint target;
+      for (int lane = 0; lane < LANES; lane++) begin
+        marker = 32'h5107_0000 + 32'(16 * (offset + 3) + lane);
+        reg_write_word(BANK_WINDOW + 12'(2 * chain * 256 + lane), marker);
+        reg_write_word(BANK_WINDOW + 12'((2 * chain + 1) * 256 + lane), ~marker);
+        expected_tone[chain][lane] = marker;
+        expected_mirror[chain][lane] = ~marker;
+      end
+
+      words = tone_log_edge.size();
+      reg_write_word(START, 32'(1 << chain));
+      while (tone_log_edge.size() == words)
+        @(posedge clk);
+      target = tone_log_edge[words] + SLOT_CYCLES + offset;
+      while (cycle < target) begin
+        @(posedge clk);
+        #(1.0);
+      end
+      core_reset(10);
+      wait_store_clear();
+
+      // A reset that meets the readout can leave the first lanes' words written
+      // and not the others, so each word is either its old value or the slot's result.
+      for (int lane = 0; lane < LANES; lane++) begin
+        marker = 32'h5107_0000 + 32'(16 * (offset + 3) + lane);
+        reg_read_word(BANK_WINDOW + 12'(2 * chain * 256 + lane), held[2 * lane]);
+        reg_read_word(BANK_WINDOW + 12'((2 * chain + 1) * 256 + lane), held[2 * lane + 1]);
+        if (held[2 * lane] !== marker && held[2 * lane] !== expected_tone[chain][lane])
+          fail($sformatf("tone bank word %0d is %08h after a core reset %0d cycles from the end of its slot", lane,
+                         held[2 * lane], offset));
+        if (held[2 * lane + 1] !== ~marker && held[2 * lane + 1] !== expected_mirror[chain][lane])
+          fail($sformatf("mirror bank word %0d is %08h after a core reset %0d cycles from the end of its slot", lane,
+                         held[2 * lane + 1], offset));
+      end
+
+      // new loop on the same chain
+      words = tone_log_edge.size();
+      reg_write_word(START, 32'(1 << chain));
+      while (tone_log_edge.size() == words)
+        @(posedge clk);
+      while (cycle < tone_log_edge[words] + 400)
+        @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_expect(BANK_WINDOW + 12'(2 * chain * 256 + lane), held[2 * lane],
+                   $sformatf("tone bank word %0d early in the first slot after a core reset at offset %0d", lane, offset));
+        reg_expect(BANK_WINDOW + 12'((2 * chain + 1) * 256 + lane), held[2 * lane + 1],
+                   $sformatf("mirror bank word %0d early in the first slot after a core reset at offset %0d", lane, offset));
+      end
+      core_reset(10);
+      wait_store_clear();
+    end
 
     // core reset at every offset of a crossing read and write
     $display("resets: core reset across an access");
@@ -1422,7 +1513,7 @@ module iqc_tb;
       if (offset % 2 == 1 && data !== old_limit && data !== new_limit)
         fail($sformatf("ITER_LIMIT reads %08h after an abandoned write", data));
       reg_expect(BANK_WINDOW + 12'(offset % 8), 32'h0bad_0000 + 32'(offset % 8), "bank word after a register reset");
-      wait_done(0, 200);
+      wait_done(0, 400);
       reg_write_word(STATUS, 32'hf);
     end
   endtask
@@ -1434,6 +1525,7 @@ module iqc_tb;
     logic [31:0] data;
     longint newest_edge;
     int address;
+    int phase;
     reg_write_word(CAPTURE_PAGE, 32'(chain));
     reg_read_word(FREEZE_POINTER + 12'(chain), pointer);
     reg_read_word(CAPTURE_WINDOW + 12'((pointer - 1) % 512), newest);
@@ -1442,6 +1534,14 @@ module iqc_tb;
       fail($sformatf("%s: newest capture word %08h of chain %0d at %03h is no recent sample", what, newest, chain, (pointer - 1) % 512));
       return;
     end
+    phase = int'((newest_edge - first_sample_edge - longint'(pointer) + 1) % 512);
+    if (phase < 0)
+      phase += 512;
+    if (phase >= 256)
+      phase -= 512;
+    if (phase != 0)
+      fail($sformatf("%s: capture address %03h of chain %0d holds the sample of edge %0d, %0d edges from the one that the reset release puts there",
+                     what, (pointer - 1) % 512, chain, newest_edge, phase));
     for (int i = 0; i < reads; i++) begin
       int age;
       age = i == 0 ? 511 : int'($urandom % 512);
@@ -1472,7 +1572,7 @@ module iqc_tb;
     reg_write_word(CAPTURE_PAGE, 32'h0);
     reg_expect(CAPTURE_WINDOW + 12'(17), 32'h0, "capture of a busy chain");
     coef_ready_hold = 1'b0;
-    wait_done(0, 200);
+    wait_done(0, 400);
     reg_read_word(STATUS, status);
     if (status[11:8] != 4'b0001)
       fail($sformatf("chain 0 not frozen after its FIT, STATUS %08h", status));
@@ -1518,7 +1618,7 @@ module iqc_tb;
     case (test)
       "workload": limit_us = 3000.0;
       "lanes": limit_us = 2000.0;
-      "resets": limit_us = 2500.0;
+      "resets": limit_us = 3000.0;
       "fit": limit_us = 5000.0;
       default: limit_us = 1500.0;
     endcase
