@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants synth floorplan place groute early floorplan-check picture clean
+.PHONY: ci model-test cases bench mutants synth floorplan global-place place groute early floorplan-check picture clean
 
 ci: model-test cases bench mutants place early floorplan-check
 
@@ -40,9 +40,14 @@ floorplan: synth
 	  --inputs $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC) \
 	  --outputs $(BUILD)/floorplan.odb -- $(OPENROAD) flow/floorplan.tcl
 
-place: floorplan
+global-place: floorplan
+	$(STAGE) global_place --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/floorplan.odb $(SETUP) flow/global_place.tcl $(SDC) \
+	  --outputs $(BUILD)/global_place.odb -- $(OPENROAD) flow/global_place.tcl
+
+place: global-place
 	$(STAGE) place --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/floorplan.odb $(SETUP) flow/place.tcl $(SDC) \
+	  --inputs $(BUILD)/global_place.odb $(SETUP) flow/place.tcl flow/spares.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/place.odb -- $(OPENROAD) flow/place.tcl
 
 groute: place

@@ -40,21 +40,21 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - One-bit request tag returned with the acknowledge, register side waits for core idle after its reset, core
        drops a withdrawn request, read-data register outside the core reset.
      - Bench run resets, each reset alone in mid-traffic with a stalled bank read and an access in the first cycle
-       after the reset, planned.
+       after the reset.
    * - R4
      - A clipped full-scale tone at the measured bin sums to about 4.37e10 in a tone accumulator, 27% above 2^35, and
        the stored tone changes sign.
      - medium
      - Four products accumulated apart in 36 bits, bins formed at readout with 37 bits, twiddles within ±2,047.
-     - ``test_clipped_full_scale_tone_keeps_its_sign``. Bench run lanes with the clipped tone, planned.
+     - ``test_clipped_full_scale_tone_keeps_its_sign``. Bench runs lanes and links with the clipped tone.
    * - R5
      - Channels of 80 um with 40 um halos on both macros leave no row. Read registers land 700 um from their pins, 64
        of the 128 delay-line output nets exceed the 64 fF limit and slack at the register drops to 0.15 ns.
      - high
      - Facing pairs 80 um apart with 10 um halos on the pin edges, read registers at the pins, stack heights
        derived again.
-     - Floorplan script report of length and load of every SRAM output net, and placed timing of those paths,
-       planned.
+     - ``flow/macros.tcl`` places every read register at its pin, and ``report_read_nets`` in the placement stage
+       lists the load, length and slack of every SRAM output net (run place-1).
    * - R6
      - The rounding change needs the first dropped bit and the update adder's carry-in, which synthesis removes from
        a truncating design. Rebuilding them from spares costs 2.3 to 2.9 ns. Flag flops on a gated clock or on
@@ -62,8 +62,9 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - medium
      - The base keeps the dropped bit ANDed with a kept tie-low as the carry-in. The flags use four spare flops on
        the ungated core clock beside the status register.
-     - ``test_truncating_and_rounding_update``. Trial of both late changes on the placed database and the respin's
-       sign-off run, planned.
+     - ``test_truncating_and_rounding_update``. The placement stage repairs and reports the carry-in path with the
+       enable at 1 (run place-1). Trial of both late changes on the placed database and the respin's sign-off
+       run, planned.
    * - R7
      - With ``tone_ready`` low from 64 cycles before a slot boundary to 700 after it, a fixed schedule sums at least
        188 cycles of the previous tones and stores near-zero tone bins.
@@ -71,13 +72,13 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - Each slot's 1,024 cycles start at the transfer of its tone word. Apply plus loopback latency stay below 512
        cycles.
      - Bench run links with random stalls on both links, checked against the model. Bench run workload measures the
-       cycles per slot. Both planned.
+       cycles per slot.
    * - R8
      - A capture read on port B of a delay line that the lanes use corrupts a slot, and one on an unfrozen chain can
        hit the address that port A writes. The 12-bit address cannot hold 4,352 words of windows.
      - low
      - Capture reads only from a frozen chain, no freeze while the chain is busy, paged capture window.
-     - Bench run capture with reads during a sweep of another chain and of the same chain, planned.
+     - Bench run capture with reads during a sweep of another chain and of the same chain.
    * - R9
      - A corridor with no logic but the bus leaves its east edge about 105 um from any spare cluster, and grid nodes
        dropped over macros leave row points 119 um from one.
@@ -91,27 +92,28 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - Compensator equation with a cross branch (I into Q) and a direct branch (Q into Q), main path delayed by 3,
        and tones of both signs at bins 4f - 127.
      - ``test_compensator_equation``, ``test_measured_ratio_follows_image_model``,
-       ``test_flat_quadrature_error_corrected_on_both_sides``. Bench run fit, planned.
+       ``test_flat_quadrature_error_corrected_on_both_sides``. Bench runs fit and workload.
    * - S2
      - The first fit adds its correction to coefficients that the compensator does not hold, after power-up with
        arbitrary SRAM contents or after a core reset during a coefficient set.
      - high
      - The store is cleared after every core reset before any start is served, and every loop sends the 64 stored
        coefficients before its first sweep.
-     - ``test_loop_stops_at_iteration_limit`` counts the alignment set. Bench runs resets and links, planned.
+     - ``test_loop_stops_at_iteration_limit`` counts the alignment set. Bench runs resets, links and workload.
    * - S3
      - The rounding path prepared for the respin is not timed in the base, because the tie-low constant disables it
        in static timing analysis.
      - medium
      - An additional timing run of the base with ``round_enable`` set to 1 by case analysis, requiring 1 ns of
        setup slack at the slow corner.
-     - Timing run on the routed database, planned.
+     - ``report_round_path`` in the placement stage, with ``round_enable`` at 1 by case analysis, which placement
+       repair also holds (run place-1). The same report on the routed database at both corners, planned.
    * - S4
      - A capture read from a chain that is not frozen can hang the register port.
      - medium
      - Such a read is acknowledged with 0. A freeze of a busy chain waits until the chain is idle, and a start clears
        the chain's freeze request.
-     - Bench runs capture and regmap, planned.
+     - Bench runs capture and regmap.
    * - S5
      - The macro stacks break the 100 um spare-cell limit, because the gaps between back-to-back macros have no rows.
      - low

@@ -27,6 +27,11 @@ set pair_spacing 40.0
 set pin_halo 10.0
 set edge_halo 40.0
 
+# The stacks stop short of the north and south core edges by a narrow halo and
+# a band of rows, so that spare clusters there reach the far edges of the end
+# macros.
+set edge_rows [expr {$pin_halo + 6 * $row_height}]
+
 proc place_pair_stack {insts x bottom} {
   global pair_gap pair_spacing dbu
   set y $bottom
@@ -52,12 +57,12 @@ proc stack_height {insts} {
 
 # delay lines on the west edge from the south corner, chains 0 and 1 in the lower pair
 set delay_lines [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
-set delay_top [place_pair_stack $delay_lines $core_left $core_bottom]
+set delay_top [place_pair_stack $delay_lines $core_left [expr {$core_bottom + $edge_rows}]]
 
 # banks along the north edge, tone and mirror of one chain facing each other
 set banks [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
-set bank_bottom [expr {$core_top - [stack_height [lrange $banks 0 3]]}]
+set bank_bottom [expr {$core_top - $edge_rows - [stack_height [lrange $banks 0 3]]}]
 place_pair_stack [lrange $banks 0 3] $core_left $bank_bottom
 place_pair_stack [lrange $banks 4 7] [expr {$core_left + $bank_width + $edge_halo}] $bank_bottom
 
@@ -91,13 +96,34 @@ foreach inst [concat $delay_lines $banks [list $coefficients]] {
   } else {
     set south $pin_halo
   }
+
+  # A back edge that faces another macro's back edge also keeps only the narrow
+  # halo, so the gap between the pairs holds rows for spare clusters.
+  foreach other [concat $delay_lines $banks [list $coefficients]] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {[$other_box yMin] >= [$box yMax] && [$other_box yMin] - [$box yMax] <= $pair_spacing * $dbu} {
+      set north $pin_halo
+    }
+    if {[$other_box yMax] <= [$box yMin] && [$box yMin] - [$other_box yMax] <= $pair_spacing * $dbu} {
+      set south $pin_halo
+    }
+  }
+  if {$y1 - $core_bottom <= $edge_rows + 0.01} {
+    set south $pin_halo
+  }
+  if {$core_top - $y2 <= $edge_rows + 0.01} {
+    set north $pin_halo
+  }
   blockage [expr {$x1 - $edge_halo}] [expr {$y1 - $south}] [expr {$x2 + $edge_halo}] [expr {$y2 + $north}]
   $inst setPlacementStatus FIRM
 }
 
 # Pass-through corridor on the east edge. Its register stands at half height,
-# so both halves of the bus see the same wire. The corridor is a soft blockage:
-# global placement keeps logic out, while repair may still put repeaters there.
+# so both halves of the bus see the same wire. The corridor is blocked for
+# global placement, and placement turns it soft for the repeaters.
 set corridor_width 150.0
 set corridor_left [expr {$core_right - $corridor_width}]
 set tx_flops {}
@@ -122,8 +148,66 @@ for {set bit 0} {$bit < [llength $tx_flops]} {incr bit} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
-set corridor [odb::dbBlockage_create $block [expr {round($corridor_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]]
-$corridor setSoft
+blockage $corridor_left $core_bottom $core_right $core_top
 puts [format "macros: %d delay lines, %d banks, corridor %.1f um, %d pass-through flops in %d rows" \
   [llength $delay_lines] [llength $banks] $corridor_width [llength $tx_flops] $band_rows]
+
+# Each SRAM output that feeds a single register gets that register in the
+# channel row next to its pin, because the macro drives at most 64 fF and its
+# clock-to-output leaves little of the period. Rows fill from the pin edge out.
+set read_registers 0
+foreach inst [concat $delay_lines $banks [list $coefficients]] {
+  set box [$inst getBBox]
+  set macro_left [expr {[$box xMin] / double($dbu)}]
+  set macro_right [expr {[$box xMax] / double($dbu)}]
+  if {[$inst getOrient] eq "MX"} {
+    set first_row [expr {int(ceil(([$box yMax] / double($dbu) + $pin_halo - $core_bottom) / $row_height))}]
+    set row_step 1
+  } else {
+    set first_row [expr {int(floor(([$box yMin] / double($dbu) - $pin_halo - $core_bottom) / $row_height)) - 1}]
+    set row_step -1
+  }
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads $other
+      }
+    }
+    set flop [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match sg13g2_*df* [[$flop getMaster] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    lappend registers [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $flop]
+  }
+  set row_end {}
+  foreach entry [lsort -real -index 0 $registers] {
+    lassign $entry pin_x flop
+    set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
+    set wanted [expr {$core_left + round(($pin_x - $width / 2.0 - $core_left) / $site_width) * $site_width}]
+    for {set level 0} {$level < 4} {incr level} {
+      set free $macro_left
+      if {[dict exists $row_end $level]} {
+        set free [dict get $row_end $level]
+      }
+      set x [expr {max($wanted, $free)}]
+      set x [expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}]
+      if {$x + $width <= $macro_right || $level == 3} {
+        break
+      }
+    }
+    dict set row_end $level [expr {$x + $width}]
+    set row [expr {$first_row + $row_step * $level}]
+    $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $flop setLocation [expr {round($x * $dbu)}] [expr {round(($core_bottom + $row * $row_height) * $dbu)}]
+    $flop setPlacementStatus FIRM
+    incr read_registers
+  }
+}
+puts "macros: $read_registers read registers placed at their pins"

@@ -1,43 +1,92 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage floorplan
+open_stage global_place
 set_dont_use $dont_use
+source $root/flow/reports.tcl
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net
+# The respin ties the rounding enable high, so the carry-in path is repaired as
+# if it were already enabled.
+set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
+
+# The corridor kept logic out of global placement. From here on it is a soft
+# blockage, so that repair can put repeaters of the bus and the east ports there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$core xMax] && [$box yMin] == [$core yMin] && [$box yMax] == [$core yMax] && ![$blockage isSoft]} {
+    set corridor [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $corridor setSoft
+    odb::dbBlockage_destroy $blockage
+  }
 }
 
-# one tie cell for each load, the kept rounding tie left alone
-set_dont_touch [get_cells u_fit_unit.u_round_tie.u_tie]
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+# spare clusters, before the chains so that their flops are stitched in
+source $root/flow/spares.tcl
 
-# timing-driven global placement at the slow corner
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-global_placement -timing_driven -routability_driven -density 0.6
-save_stage global_place
+# The RTL ties scan_out low until the chains exist, so those ties go first.
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+  }
+}
 
 # scan chains stitched by location into the existing scan ports
 set_dft_config -max_chains 8 -clock_mixing clock_mix -scan_enable_name_pattern scan_en \
   -scan_in_name_pattern {scan_in[{}]} -scan_out_name_pattern {scan_out[{}]}
-report_dft_plan -verbose
+report_dft_plan
 execute_dft_plan
 
 # every endpoint constrained once the chains are in
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 
-# repair on placement parasitics
+# electrical repair, then legal placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement -max_displacement {500 300}
-check_placement -verbose
+
+# setup repair on legal placement
+proc buffer_chains {} {
+  set chained {}
+  foreach inst [get_cells -quiet rebuffer*] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
+      lappend chained [get_full_name $inst]
+    }
+  }
+  return $chained
+}
 
 estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+
+# Setup repair can string long runs of buffers onto a side path. They are taken
+# out and the path repaired again by sizing alone.
+set chained [buffer_chains]
+puts "place: [llength $chained] chained rebuffers removed"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
+}
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement -max_displacement {100 20}
+check_placement -verbose
+
+unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
+estimate_parasitics -placement
+report_read_nets $build/place_read_nets.rpt
+report_round_path $build/place_round_path.rpt
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/place_timing.rpt
+report_checks -path_delay max -path_group clk -group_path_count 20 -endpoint_path_count 1 -format end > $build/place_endpoints.rpt
+report_checks -path_delay max -path_group clk -group_path_count 3 -fields {fanout cap slew} -digits 3 > $build/place_timing.rpt
 report_design_area
 
 save_stage place

@@ -48,8 +48,10 @@ dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# the area script maps for delay under the period and leaves buffering to the placer
-abc -D 8138 -liberty $cell_lib {*}$dont_use_args -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+# ABC maps for delay under 6 ns rather than the period, because it sees no wires,
+# setup, uncertainty or derate, and would otherwise recover area on the fit
+# unit's update path by turning its adder into a ripple
+abc -D 6000 -liberty $cell_lib {*}$dont_use_args -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 opt_clean -purge
 tee -o $build/synth_modules.txt stat -liberty $cell_lib
 

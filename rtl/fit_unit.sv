@@ -154,6 +154,7 @@ module fit_unit (
   logic signed [31:0] update_step;
   logic               round_carry;
   logic signed [32:0] code_sum;
+  logic               update_valid;
   logic [33:0]        code_carry;
   logic signed [15:0] code_new;
 
@@ -250,7 +251,7 @@ module fit_unit (
   );
 
   // sequencer
-  assign pipe_empty = !op_multiply.valid && !op_sum.valid && !op_write.valid;
+  assign pipe_empty = !op_multiply.valid && !op_sum.valid && !op_write.valid && !update_valid;
   assign fetch_consume = (state == PRODUCTS) && (count == 6'd7);
   assign rotate_read = (state == PROJECT);
 
@@ -695,7 +696,22 @@ module fit_unit (
   // The carry enters below the least significant bit, so the update is one
   // prefix adder with the rounding carry as its carry-in.
   assign code_carry = {33'(code_old), 1'b1} + {33'(update_step), round_carry};
-  assign code_sum = code_carry[33:1];
+
+  // The sum is registered before saturation, so the rounding carry-in keeps its
+  // margin. The coefficient write follows one cycle after the update op.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= op_write.valid && op_write.capture == CAPTURE_UPDATE;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (op_write.valid && op_write.capture == CAPTURE_UPDATE) begin
+      code_sum <= code_carry[33:1];
+    end
+  end
 
   always_comb begin
     if (code_sum[32:15] == {18{code_sum[32]}}) begin
@@ -726,7 +742,7 @@ module fit_unit (
         cs_req <= 1'b1;
         cs_write <= 1'b0;
       end
-      if (op_write.valid && op_write.capture == CAPTURE_UPDATE) begin
+      if (update_valid) begin
         cs_req <= 1'b1;
         cs_write <= 1'b1;
       end
@@ -739,7 +755,7 @@ module fit_unit (
     if (cs_rvalid) begin
       code_old <= cs_rdata;
     end
-    if (op_write.valid && op_write.capture == CAPTURE_UPDATE) begin
+    if (update_valid) begin
       cs_wdata <= code_new;
     end
   end

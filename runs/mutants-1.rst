@@ -113,3 +113,16 @@ Not run
 
 Coverage and the gate-level runs of the bench were not run. The new checks are written for any ``LANES`` but ran
 only at 3. The mutant check ran with its default seed only.
+
+Run on the two-stage multiplier
+-------------------------------
+
+After the fit unit's multiplier was split into two stages (5742811), the draw changed. Run mut-head
+(``--only lock,design,bench,mutants`` with ``-j 6``) caught 25 of 30 over all modules and 17 of 20 control
+mutants. Mutant 31 is drawn again and survives, for the reason given above, so the bar over all modules is missed by
+one mutant. The item stands in ``signoff/pending`` with this figure.
+
+.. code-block:: text
+
+   mut-head   FAIL  mutants      1 of 2 items passed, 181 s
+              fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 3 set aside)

@@ -18,7 +18,7 @@ ASPECT = 2.0 / 3.0
 PIN_HALO = 10.0
 EDGE_HALO = 40.0
 PAIR_GAP = 80.0
-CORRIDOR = (110.0, 250.0)
+CORRIDOR = (110.0, 250.0)  # width range of the pass-through corridor
 CHAINS = 8
 BALANCE = 0.10
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -124,12 +124,31 @@ def check_macros(block, core):
     return macros
 
 
+def repeater(inst):
+    # buffers on port nets or on the pass-through bus may stand in the corridor
+    if not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_tie")):
+        return False
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getBTerms() or any(other.getInst().getName().startswith("u_tx_stage.") for other in net.getITerms()):
+            return True
+    return False
+
+
 def check_cells(block, core, macros):
     halos = [(inst.getName(), halo_box(block, inst)) for inst in macros]
-    corridor_left = core[2] - CORRIDOR[1]
+    # the corridor is the blockage along the whole east edge of the core
+    corridor_left = core[2]
+    for blockage in block.getBlockages():
+        x1, y1, x2, y2 = box(block, blockage.getBBox())
+        if abs(x2 - core[2]) < 0.01 and abs(y1 - core[1]) < 0.01 and abs(y2 - core[3]) < 0.01:
+            corridor_left = min(corridor_left, x1)
+    width = core[2] - corridor_left
+    expect(CORRIDOR[0] <= width <= CORRIDOR[1], f"the east corridor is {width:.1f} um wide, not {CORRIDOR[0]:.0f} to {CORRIDOR[1]:.0f} um")
     nearest_macro = max(microns(block, inst.getBBox().xMax()) for inst in macros)
-    width = core[2] - max(nearest_macro + EDGE_HALO, corridor_left)
-    expect(core[2] - nearest_macro - EDGE_HALO >= CORRIDOR[0], f"the east corridor is only {core[2] - nearest_macro - EDGE_HALO:.1f} um wide")
+    expect(nearest_macro + EDGE_HALO <= corridor_left, f"a macro halo reaches into the corridor at {nearest_macro + EDGE_HALO:.1f} um")
     in_halo, in_corridor, tx_rows = [], [], []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -141,10 +160,10 @@ def check_cells(block, core, macros):
                 in_halo.append(f"{inst.getName()} in the halo of {name}")
                 break
         name = inst.getName()
-        if name.startswith("u_tx_stage."):
+        if name.startswith("u_tx_stage.") and "df" in master.getName():
             tx_rows.append((bounds[1] + bounds[3]) / 2)
             expect(bounds[0] >= corridor_left, f"{name} is outside the corridor")
-        elif bounds[2] > corridor_left and not name.startswith("spare"):
+        elif bounds[2] > corridor_left and not name.startswith("spare") and not repeater(inst):
             in_corridor.append(name)
     expect(not in_halo, f"{len(in_halo)} cells in macro halos, first {in_halo[:3]}")
     expect(not in_corridor, f"{len(in_corridor)} cells other than the pass-through register in the corridor, first {in_corridor[:3]}")
@@ -206,7 +225,7 @@ def check_layers(block):
                 layer = shape.getTechLayer()
                 if layer is not None and not shape.isVia():
                     expect(layer.getName() != "TopMetal2", f"supply {net.getName()} has a TopMetal2 wire")
-    place = (ROOT / "flow/place.tcl").read_text()
+    place = (ROOT / "flow/global_place.tcl").read_text()
     expect(re.search(r"set_routing_layers\s+-signal\s+Metal1-Metal5\b", place), "signal routing is not set to Metal1-Metal5")
     expect("TopMetal2" not in (ROOT / "flow/pdn.tcl").read_text(), "the grid uses TopMetal2")
 

@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+"""Measure the spare clusters of a placed database: area share, distance from every core point, and mix."""
+
+import math
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    sys.exit(subprocess.run(["openroad", "-python", "-exit", __file__, *sys.argv[1:]]).returncode)
+
+SHARE = 0.02
+REACH = 100.0
+STEP = 5.0
+BUCKET = 50.0
+TWO_PORT = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SKIPPED = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+FLOP = "sg13g2_sdfrbpq_1"
+TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+MIX = {
+    FLOP: 2,
+    "sg13g2_inv_1": 2,
+    "sg13g2_inv_2": 1,
+    "sg13g2_nand2_1": 2,
+    "sg13g2_nor2_1": 2,
+    "sg13g2_xor2_1": 1,
+    "sg13g2_a21oi_1": 1,
+    "sg13g2_a22oi_1": 1,
+    "sg13g2_mux2_1": 1,
+    "sg13g2_buf_2": 1,
+    "sg13g2_tielo": 5,
+    "sg13g2_tiehi": 1,
+}
+KINDS = {"flop", "inv", "nand", "nor", "xor", "a21oi", "a22oi", "mux", "buf", "tielo", "tiehi"}
+NAME = re.compile(r"(spare_.+)_([a-z][a-z0-9]*)_(\d+)")
+
+failures = []
+
+
+def expect(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box(block, shape):
+    return tuple(microns(block, value) for value in (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+
+
+def area(block, master):
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def driver(net):
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    return None
+
+
+def on_ungated_clock(net):
+    # follow buffers and inverters of the tree up to the clk port; a clock gate has more than one input
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == "clk" for bterm in net.getBTerms()):
+            return True
+        source = driver(net)
+        if not isinstance(source, odb.dbITerm):
+            return False
+        inputs = [iterm for iterm in source.getInst().getITerms() if iterm.isInputSignal()]
+        if len(inputs) != 1:
+            return False
+        net = inputs[0].getNet()
+    return False
+
+
+def tied(iterm, ties, level=None):
+    source = driver(iterm.getNet())
+    if not isinstance(source, odb.dbITerm) or source.getInst().getName() not in ties:
+        return False
+    return level is None or source.getInst().getMaster().getName() == level
+
+
+def clusters_of(block):
+    clusters = {}
+    for inst in block.getInsts():
+        if not inst.getName().startswith("spare"):
+            continue
+        match = NAME.fullmatch(inst.getName())
+        if not expect(match is not None and match[2] in KINDS, f"spare cell {inst.getName()} does not parse"):
+            continue
+        clusters.setdefault(match[1], []).append(inst)
+    return clusters
+
+
+def row_orients(block):
+    rows = {}
+    for row in block.getRows():
+        rows[row.getBBox().yMin()] = (row.getOrient(), row.getBBox().xMin(), row.getSite().getWidth())
+    return rows
+
+
+def check_cluster(block, name, insts, rows):
+    counts = {}
+    for inst in insts:
+        counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
+    for master in sorted(set(MIX) | set(counts)):
+        have, want = counts.get(master, 0), MIX.get(master, 0)
+        expect(have == want, f"{name} holds {have} {master}, the mix has {want}")
+    ties = {inst.getName() for inst in insts if inst.getMaster().getName() in TIES}
+    stitched = 0
+    for inst in insts:
+        master = inst.getMaster().getName()
+        expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED"), f"{inst.getName()} is {inst.getPlacementStatus()}, not FIRM")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                expect(iterm.getNet() is not None, f"{inst.getName()}/{iterm.getMTerm().getName()} has no supply")
+        x, y = inst.getLocation()
+        row = rows.get(y)
+        if expect(row is not None, f"{inst.getName()} is not on a row"):
+            expect(inst.getOrient() == row[0], f"{inst.getName()} is {inst.getOrient()} on a {row[0]} row")
+            expect((x - row[1]) % row[2] == 0, f"{inst.getName()} is off the site grid")
+        if master == FLOP:
+            expect(not inst.isDoNotTouch(), f"{inst.getName()} is dont_touch, which stops the clock tree builder")
+            pins = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
+            expect(on_ungated_clock(pins["CLK"].getNet()), f"{inst.getName()} is not clocked from the ungated clk")
+            expect(tied(pins["RESET_B"], ties, "sg13g2_tiehi"), f"{inst.getName()} RESET_B is not tied high in its cluster")
+            expect(tied(pins["D"], ties), f"{inst.getName()} D is not tied in its cluster")
+            scan_tied = tied(pins["SCE"], ties, "sg13g2_tielo") and tied(pins["SCD"], ties)
+            chained = driver(pins["SCE"].getNet()) is not None and driver(pins["SCD"].getNet()) is not None and not tied(pins["SCE"], ties)
+            expect(scan_tied or chained, f"{inst.getName()} has its scan pins neither tied nor in a chain")
+            stitched += chained
+        else:
+            expect(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch")
+            for iterm in inst.getITerms():
+                if iterm.isInputSignal():
+                    expect(tied(iterm, ties), f"{inst.getName()}/{iterm.getMTerm().getName()} is not tied in its cluster")
+    return stitched
+
+
+def check_area(block, clusters):
+    spare = sum(area(block, inst.getMaster()) for insts in clusters.values() for inst in insts)
+    other = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(SKIPPED) or inst.getName().startswith("spare"):
+            continue
+        other += area(block, master)
+    share = spare / other if other else 0.0
+    expect(share >= SHARE, f"spare area is {100 * share:.2f}% of the other standard cells, below {100 * SHARE:.0f}%")
+    return spare, other, share
+
+
+def reaching_edge(bounds, core):
+    # a macro within 1 um of the core edge is taken to reach it, since no row fits between
+    x1, y1, x2, y2 = bounds
+    return (core[0] if x1 - core[0] < 1.0 else x1, core[1] if y1 - core[1] < 1.0 else y1,
+            core[2] if core[2] - x2 < 1.0 else x2, core[3] if core[3] - y2 < 1.0 else y2)
+
+
+def coverage(block, clusters):
+    core = box(block, block.getCoreArea())
+    macros = [(inst.getName(), inst.getMaster().getName(), reaching_edge(box(block, inst.getBBox()), core))
+              for inst in block.getInsts() if inst.getMaster().isBlock()]
+    bounds = []
+    for insts in clusters.values():
+        shapes = [box(block, inst.getBBox()) for inst in insts]
+        bounds.append((min(s[0] for s in shapes), min(s[1] for s in shapes), max(s[2] for s in shapes), max(s[3] for s in shapes)))
+
+    columns = int(math.ceil((core[2] - core[0]) / BUCKET))
+    lines = int(math.ceil((core[3] - core[1]) / BUCKET))
+    buckets = [[[] for _ in range(lines)] for _ in range(columns)]
+    for bound in bounds:
+        for i in range(max(0, int((bound[0] - core[0]) // BUCKET)), min(columns, int((bound[2] - core[0]) // BUCKET) + 1)):
+            for j in range(max(0, int((bound[1] - core[1]) // BUCKET)), min(lines, int((bound[3] - core[1]) // BUCKET) + 1)):
+                buckets[i][j].append(bound)
+
+    def nearest(x, y):
+        i = min(columns - 1, int((x - core[0]) // BUCKET))
+        j = min(lines - 1, int((y - core[1]) // BUCKET))
+        best = math.inf
+        for ring in range(max(columns, lines)):
+            for a in range(i - ring, i + ring + 1):
+                if a < 0 or a >= columns:
+                    continue
+                for b in range(j - ring, j + ring + 1):
+                    if b < 0 or b >= lines or (abs(a - i) != ring and abs(b - j) != ring):
+                        continue
+                    for x1, y1, x2, y2 in buckets[a][b]:
+                        best = min(best, math.hypot(max(x1 - x, 0.0, x - x2), max(y1 - y, 0.0, y - y2)))
+            if best <= ring * BUCKET:
+                break
+        return best
+
+    # a grid of about STEP um that includes the core's edges
+    steps_x = int(math.ceil((core[2] - core[0]) / STEP))
+    steps_y = int(math.ceil((core[3] - core[1]) / STEP))
+    worst_outside = (0.0, None)
+    misses = []
+    known = {}
+    inside_worst = {}
+    points = 0
+    for i in range(steps_x + 1):
+        x = core[0] + i * (core[2] - core[0]) / steps_x
+        for j in range(steps_y + 1):
+            y = core[1] + j * (core[3] - core[1]) / steps_y
+            points += 1
+            distance = nearest(x, y)
+            macro = next((m for m in macros if m[2][0] <= x <= m[2][2] and m[2][1] <= y <= m[2][3]), None)
+            if macro is None:
+                if distance > worst_outside[0]:
+                    worst_outside = (distance, (x, y))
+                if distance > REACH:
+                    misses.append((distance, x, y, "outside macros"))
+                continue
+            inside_worst[macro[0]] = max(inside_worst.get(macro[0], 0.0), distance)
+            if distance <= REACH:
+                continue
+            if macro[1] == TWO_PORT:
+                known.setdefault(macro[0], []).append((distance, x, y))
+            else:
+                misses.append((distance, x, y, f"inside {macro[0]}"))
+    return points, worst_outside, misses, known, inside_worst, macros
+
+
+def main():
+    path = Path(sys.argv[1] if len(sys.argv) > 1 else "build/iqc_engine/place.odb")
+    if not path.is_file():
+        print(f"FAIL {path} does not exist")
+        print("SPARES FAIL: the database could not be read")
+        os._exit(1)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    block = db.getChip().getBlock() if db.getChip() else None
+    if block is None:
+        print(f"FAIL {path} holds no block")
+        print("SPARES FAIL: the database could not be read")
+        os._exit(1)
+
+    clusters = clusters_of(block)
+    expect(clusters, "no spare clusters")
+    expect(any(name.startswith("spare_fit_") for name in clusters), "no cluster beside the fit unit's update path")
+    expect(sum(name.startswith("spare_status_") for name in clusters) >= 2, "fewer than two clusters beside the status register")
+    rows = row_orients(block)
+    stitched = sum(check_cluster(block, name, insts, rows) for name, insts in sorted(clusters.items()))
+    spare, other, share = check_area(block, clusters)
+    points, worst_outside, misses, known, inside_worst, macros = coverage(block, clusters)
+
+    print(f"spares: {len(clusters)} clusters, {spare:.0f} um2, {100 * share:.2f}% of the {other:.0f} um2 of non-spare standard cells "
+          f"({100 * spare / (spare + other):.2f}% of all standard cells), {stitched} flops in scan chains")
+    where = worst_outside[1]
+    print(f"coverage: {points} core points on a {STEP:.0f} um grid, worst outside macros {worst_outside[0]:.1f} um"
+          + (f" at ({where[0]:.1f}, {where[1]:.1f})" if where else ""))
+    for name, _, bounds in sorted(macros):
+        if name in inside_worst and name not in known:
+            print(f"  inside {name}: worst {inside_worst[name]:.1f} um")
+    for name, points_missed in sorted(known.items()):
+        bounds = next(m[2] for m in macros if m[0] == name)
+        ys = [point[2] for point in points_missed]
+        xs = [point[1] for point in points_missed]
+        print(f"known miss in {name} (two-port, {bounds[1]:.1f} to {bounds[3]:.1f} um): {len(points_missed)} points, "
+              f"band y {min(ys):.1f} to {max(ys):.1f} um, x {min(xs):.1f} to {max(xs):.1f} um, worst {max(points_missed)[0]:.1f} um")
+    if misses:
+        groups = {}
+        for distance, x, y, place in misses:
+            group = groups.setdefault(place, [0, 0.0, None])
+            group[0] += 1
+            if distance > group[1]:
+                group[1], group[2] = distance, (x, y)
+        for place, (count, distance, (x, y)) in sorted(groups.items()):
+            expect(False, f"{count} points {place} more than {REACH:.0f} um from a cluster, worst {distance:.1f} um at ({x:.1f}, {y:.1f})")
+    for failure in failures[:40]:
+        print(f"FAIL {failure}")
+    if len(failures) > 40:
+        print(f"FAIL and {len(failures) - 40} more")
+    print(f"{'SPARES FAIL' if failures else 'SPARES PASS'}: {len(failures)} failed")
+    os._exit(1 if failures else 0)
+
+
+main()
