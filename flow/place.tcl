@@ -8,6 +8,10 @@ source $root/flow/reports.tcl
 # if it were already enabled.
 set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 
+# That path must keep 1 ns of setup slack, so repair sees it a nanosecond short.
+set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
+set_max_delay 7.138 -through $round_gate
+
 # The corridor kept logic out of global placement. From here on it is a soft
 # blockage, so that repair can put repeaters of the bus and the east ports there.
 set block [ord::get_db_block]
@@ -40,6 +44,22 @@ set_dft_config -max_chains 8 -clock_mixing clock_mix -scan_enable_name_pattern s
   -scan_in_name_pattern {scan_in[{}]} -scan_out_name_pattern {scan_out[{}]}
 report_dft_plan
 execute_dft_plan
+
+# ties left without a load by the stitching go
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 
 # every endpoint constrained once the chains are in
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
@@ -75,9 +95,19 @@ if {[llength $chained] > 0} {
   repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
 }
 repair_design -slew_margin 20 -cap_margin 20
+
+# Spare flops go back to their own size, since their neighbours in the cluster
+# are fixed. They carry no dont_touch, which would stop repair and the clock tree.
+set spare_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+foreach inst [$block getInsts] {
+  if {[string match spare*flop* [$inst getName]] && [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    $inst swapMaster $spare_master
+  }
+}
 detailed_placement -max_displacement {100 20}
 check_placement -verbose
 
+unset_path_exceptions -through $round_gate
 unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 estimate_parasitics -placement
 report_read_nets $build/place_read_nets.rpt

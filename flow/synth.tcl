@@ -32,8 +32,12 @@ hierarchy -check -top $design
 # coarse and fine mapping with the hierarchy kept, so that cells can be counted by module
 # Wide adders are mapped as Han-Carlson prefix trees, because the default ripple
 # carry is far too slow for the fit unit's 66-bit accumulator at the slow corner.
+# The generic ABC pass folds those trees back into ripples, so it skips the fit
+# unit, whose update and accumulator adds are its tightest paths.
 synth -top $design -booth -run :fine
-synth -top $design -booth -extra-map +/choices/han-carlson.v -run fine:check
+synth -top $design -booth -noabc -extra-map +/choices/han-carlson.v -run fine:check
+abc {*} {fit_unit*} %d
+opt -fast
 opt_clean -purge
 
 # flip-flops named after their outputs
@@ -48,10 +52,7 @@ dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# ABC maps for delay under 6 ns rather than the period, because it sees no wires,
-# setup, uncertainty or derate, and would otherwise recover area on the fit
-# unit's update path by turning its adder into a ripple
-abc -D 6000 -liberty $cell_lib {*}$dont_use_args -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+abc -liberty $cell_lib {*}$dont_use_args -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 opt_clean -purge
 tee -o $build/synth_modules.txt stat -liberty $cell_lib
 

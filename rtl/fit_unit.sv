@@ -153,9 +153,15 @@ module fit_unit (
   logic               code_pending;
   logic signed [31:0] update_step;
   logic               round_carry;
+  logic signed [32:0] update_old;
+  logic signed [32:0] update_add;
+  logic [16:0]        low_sum;
+  logic               low_carry;
+  logic               low_spare;
+  logic [15:0]        high_old;
+  logic [15:0]        high_add;
   logic signed [32:0] code_sum;
   logic               update_valid;
-  logic [33:0]        code_carry;
   logic signed [15:0] code_new;
 
   // clocking
@@ -693,12 +699,11 @@ module fit_unit (
   assign update_step = accumulator[65:DROPPED];
   assign round_carry = accumulator[DROPPED - 1] & round_enable;
 
-  // The carry enters below the least significant bit, so the update is one
-  // prefix adder with the rounding carry as its carry-in.
-  assign code_carry = {33'(code_old), 1'b1} + {33'(update_step), round_carry};
-
-  // The sum is registered before saturation, so the rounding carry-in keeps its
-  // margin. The coefficient write follows one cycle after the update op.
+  // The update add is split over two cycles at bit 17, so the rounding carry-in
+  // only ripples through the low half before a register. The coefficient write
+  // follows one cycle after the update op.
+  assign update_old = 33'(code_old);
+  assign update_add = 33'(update_step);
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
@@ -709,9 +714,13 @@ module fit_unit (
 
   always_ff @(posedge gated_clk) begin
     if (op_write.valid && op_write.capture == CAPTURE_UPDATE) begin
-      code_sum <= code_carry[33:1];
+      {low_carry, low_sum, low_spare} <= {1'b0, update_old[16:0], 1'b1} + {1'b0, update_add[16:0], round_carry};
+      high_old <= update_old[32:17];
+      high_add <= update_add[32:17];
     end
   end
+
+  assign code_sum = {high_old + high_add + 16'(low_carry), low_sum};
 
   always_comb begin
     if (code_sum[32:15] == {18{code_sum[32]}}) begin

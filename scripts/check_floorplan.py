@@ -59,10 +59,22 @@ def pin_edge(inst):
 
 
 def halo_box(block, inst):
-    x1, y1, x2, y2 = box(block, inst.getBBox())
-    south = PIN_HALO if pin_edge(inst) == "south" else EDGE_HALO
-    north = PIN_HALO if pin_edge(inst) == "north" else EDGE_HALO
-    return (x1 - EDGE_HALO, y1 - south, x2 + EDGE_HALO, y2 + north)
+    # the smallest hard blockage around the macro is its halo
+    bounds = box(block, inst.getBBox())
+    core = box(block, block.getCoreArea())
+    around = [box(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    around = [halo for halo in around if halo[0] <= bounds[0] + 0.01 and halo[1] <= bounds[1] + 0.01
+              and halo[2] >= bounds[2] - 0.01 and halo[3] >= bounds[3] - 0.01]
+    if not expect(around, f"{inst.getName()} has no halo"):
+        return bounds
+    halo = min(around, key=lambda item: (item[2] - item[0]) * (item[3] - item[1]))
+    margins = {"west": bounds[0] - halo[0], "south": bounds[1] - halo[1], "east": halo[2] - bounds[2], "north": halo[3] - bounds[3]}
+    at_core = {"west": halo[0] <= core[0] + 0.01, "south": halo[1] <= core[1] + 0.01, "east": halo[2] >= core[2] - 0.01, "north": halo[3] >= core[3] - 0.01}
+    pins = pin_edge(inst)
+    expect(abs(margins[pins] - PIN_HALO) < 0.01, f"{inst.getName()} keeps {margins[pins]:.2f} um on its pin edge, not {PIN_HALO}")
+    for side, margin in margins.items():
+        expect(at_core[side] or margin >= PIN_HALO - 0.01, f"{inst.getName()} keeps only {margin:.2f} um on its {side} edge")
+    return halo
 
 
 def utilization(block):
@@ -124,16 +136,23 @@ def check_macros(block, core):
     return macros
 
 
-def repeater(inst):
-    # buffers on port nets or on the pass-through bus may stand in the corridor
-    if not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_tie")):
+def repeater(inst, visited=None):
+    # buffers and ties that serve the port nets, the pass-through register or
+    # the spare clusters may stand in the corridor
+    visited = set() if visited is None else visited
+    if inst.getName() in visited or not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_tie")):
         return False
+    visited.add(inst.getName())
     for iterm in inst.getITerms():
         net = iterm.getNet()
         if net is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        if net.getBTerms() or any(other.getInst().getName().startswith("u_tx_stage.") for other in net.getITerms()):
+        if net.getBTerms():
             return True
+        for other in net.getITerms():
+            name = other.getInst().getName()
+            if name.startswith(("u_tx_stage.", "spare")) or (other.getInst() != inst and repeater(other.getInst(), visited)):
+                return True
     return False
 
 
@@ -163,7 +182,7 @@ def check_cells(block, core, macros):
         if name.startswith("u_tx_stage.") and "df" in master.getName():
             tx_rows.append((bounds[1] + bounds[3]) / 2)
             expect(bounds[0] >= corridor_left, f"{name} is outside the corridor")
-        elif bounds[2] > corridor_left and not name.startswith("spare") and not repeater(inst):
+        elif (bounds[0] + bounds[2]) / 2 > corridor_left and not name.startswith("spare") and not repeater(inst):
             in_corridor.append(name)
     expect(not in_halo, f"{len(in_halo)} cells in macro halos, first {in_halo[:3]}")
     expect(not in_corridor, f"{len(in_corridor)} cells other than the pass-through register in the corridor, first {in_corridor[:3]}")
@@ -230,6 +249,21 @@ def check_layers(block):
     expect("TopMetal2" not in (ROOT / "flow/pdn.tcl").read_text(), "the grid uses TopMetal2")
 
 
+def buffered(net):
+    # the net and every net behind buffers that repair put on it
+    reached, waiting = [], [net]
+    while waiting:
+        item = waiting.pop()
+        reached.append(item)
+        for iterm in item.getITerms():
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "A" and inst.getMaster().getName().startswith("sg13g2_buf"):
+                output = next((other.getNet() for other in inst.getITerms() if other.getMTerm().getName() == "X"), None)
+                if output is not None:
+                    waiting.append(output)
+    return reached
+
+
 def check_scan(block):
     chains = []
     for index in range(CHAINS):
@@ -239,9 +273,10 @@ def check_scan(block):
         net, length, last, seen = start.getNet(), 0, None, set()
         while net is not None and net.getName() not in seen:
             seen.add(net.getName())
-            if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+            reached = buffered(net)
+            if any(bterm.getName() == f"scan_out[{index}]" for item in reached for bterm in item.getBTerms()):
                 break
-            following = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"]
+            following = [iterm for item in reached for iterm in item.getITerms() if iterm.getMTerm().getName() == "SCD"]
             if not following:
                 net = None
                 break
