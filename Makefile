@@ -11,9 +11,9 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants synth floorplan global-place place groute early floorplan-check picture clean
+.PHONY: ci model-test cases bench mutants synth floorplan global-place place groute early floorplan-check spares-check picture clean
 
-ci: model-test cases bench mutants place early floorplan-check
+ci: model-test cases bench mutants place early floorplan-check spares-check
 
 # model and generated inputs
 model-test:
@@ -61,6 +61,9 @@ early: place
 
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.odb $(BUILD)/floorplan.odb
+
+spares-check: place
+	$(PYTHON) scripts/check_spares.py $(BUILD)/place.odb
 
 picture: place
 	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place_boxes.txt $(OPENROAD) flow/picture.tcl
