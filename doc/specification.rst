@@ -104,7 +104,10 @@ first synthesis so that the placed design comes nearest 32,000 cells.
 
 Every SRAM output is registered by flip-flops placed at the macro pins with no logic in between. The two-port macro's
 clock-to-output reaches 6.9 ns of the 8.138 ns period at the slow corner in its timing model, so no logic fits behind
-it. Read data is therefore usable in the second cycle after the request is issued. All ``*_DLY`` pins of the macros
+it. Read data is therefore usable in the second cycle after the request is issued. The single-port macros' setup
+time on address, data and enables reaches 3.9 ns at the slow corner, so the banks also register every macro input at
+the macro's pins, and register the bank-select mux of the fit unit's and the register port's read data apart. A bank
+read returns its data in the fourth cycle after it is granted. All ``*_DLY`` pins of the macros
 are tied high, the BIST inputs are tied off with ``BIST_EN`` low and the bit masks are all ones.
 
 Delay line
@@ -455,18 +458,17 @@ macros over the core area and leaving out spares, fill and decap. The macro area
    = 602{,}600.6 + 395{,}908.0 + 28{,}127.1 = 1{,}026{,}636\ \mu m^2
 
 for the four 512x32 two-port macros (150,650 um² each), the eight 256x32 macros (49,489 um² each) and the 256x16 macro
-(28,127 um²). The standard-cell area A_std is taken from the first synthesis:
-
-   A_std = standard-cell area from run synth-1
-
-and the core follows as
+(28,127 um²). The standard-cell area A_std is that of the flow's synthesis after the flip-flops are replaced by
+scan flip-flops, 643,241 um² at LANES = 3 (run place-1e), and the core follows as
 
 .. math::
 
    A_{core} = \frac{A_{macro} + A_{std}}{0.52}, \qquad W = \sqrt{\tfrac{2}{3} A_{core}}, \qquad H = \tfrac{3}{2} W
 
-The macros alone would give a core of at least 1,147 x 1,721 um. The standard-cell figure includes the scan
-flip-flops, which are large in this kit (63.5 um² for ``sg13g2_sdfrbpq_1``).
+The floorplan script computes these from the netlist and rounds W to the site width and H to the row height, which
+gave a core of 1,463.52 x 2,196.18 um. The macros alone would give a core of at least 1,147 x 1,721 um. The
+standard-cell figure includes the scan flip-flops, which are large in this kit (63.5 um² for
+``sg13g2_sdfrbpq_1``).
 
 Macro placement and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,17 +496,24 @@ so that its pins face up. The clearances are these:
      - 40 um at least
      - 40 um
      - none
-   * - edge on the core boundary
+   * - north or south edge of a stack at the core boundary
+     - 32.68 um to the core edge
+     - 10 um
+     - 22.68 um (6 rows)
+   * - west edge at the core boundary
      - none
      - none
      - none
 
-The read registers at the pins keep every output net below the macro's 64 fF load limit. The rows in a back-to-back
+The floorplan script places every register that an SRAM output drives alone in the channel row at its pin, filling
+rows outward from the pin edge, and fixes it there. The read registers at the pins keep every output net below the
+macro's 64 fF load limit (18.8 fF worst in run place-1e). The rows along the north and south core edges let spare
+clusters reach the far edges of the end macros. The rows in a back-to-back
 gap carry spare clusters and fill, because a gap without rows would leave core points there more than 100 um from a
 spare cluster along the full 685 um length of a delay-line macro.
 
-The four delay lines stand in a column in the south-west corner, in two facing pairs with a back-to-back gap between
-the pairs. The column is
+The four delay lines stand in a column in the south-west corner, 32.68 um above the core's south edge, in two
+facing pairs with a back-to-back gap between the pairs. The column is
 
 .. math::
 
@@ -514,16 +523,17 @@ high. Each pin channel holds the ingest registers, the address logic and the rea
 the receive pins of those chains lie on the west edge at the channel. The lanes sit east of that column, where the
 four 64-bit read buses fan out to every lane's chain select.
 
-The eight banks stand in two columns in the north, each column four macros in two facing pairs, so each column is
+The eight banks stand in two columns in the north, 32.68 um below the core's north edge, each column four macros in
+two facing pairs, so each column is
 
 .. math::
 
    4 \times 118.78 + 2 \times 80 + 40 = 675.12\ \mu m
 
 high. The band between the two stacks holds the fit unit and the coefficient SRAM, with the coefficient-link pins on
-the west edge beside it. With 40 um halos above the delay-line column and below the bank stack, the band is
-H - 1,834.20 um high. It must hold the 118.78 um of the coefficient SRAM, so the core must be at least 1,952.98 um
-high, which the 52% outline reaches when A_std is at least 295,600 um². The sequencer, the register file and the
+the west edge beside it. With 40 um halos above the delay-line column and below the bank stack and the two edge
+bands, the band is H - 1,899.56 um high. It must hold the 118.78 um of the coefficient SRAM, so the core must be at
+least 2,018.34 um high, which the 52% outline reaches when A_std is at least 385,600 um². The sequencer, the register file and the
 register port sit in the north-east beside their east pins.
 
 Pass-through corridor
@@ -532,7 +542,9 @@ Pass-through corridor
 The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so the pass-through bus cannot cross a macro. It runs
 north to south in a corridor along the east edge that holds no macro and no logic except its own repeaters, its
 register rows and spare clusters. The 256 bits on vertical Metal4 alone need 256 x 0.48 = 122.88 um of tracks, and
-the corridor shares them between Metal4 and Metal2. ``tx_in[i]`` and ``tx_out[i]`` lie in the same column, bit 0
+the corridor shares them between Metal4 and Metal2. The corridor is 150 um wide, with the pins on every Metal4 track
+of its middle 122.4 um. It is a hard blockage during global placement and a soft one afterwards, so that repair can
+place repeaters of the bus and of the east ports in it. ``tx_in[i]`` and ``tx_out[i]`` lie in the same column, bit 0
 westmost. The register rows stand at half the core height, so both 4.4 ns budgets see the same length of buffered
 wire, H/2 each. The budget leaves 8.138 - 4.4 - 0.25 = 3.488 ns on each side for the wire, the register and its
 clock skew. East pins cross the corridor on Metal3 and Metal5.
@@ -559,7 +571,9 @@ Spare cells
 
 Spare clusters of one fixed mix are placed on a grid of about 140 um over the standard-cell rows, including the rows
 of the corridor, the pin channels and the back-to-back gaps. A grid node that falls on a macro or a halo moves to the
-nearest legal row. Extra clusters stand beside the fit unit's update path and beside the status register. Each
+nearest legal row. Extra clusters stand beside the fit unit's update path and beside the status register. Where a
+point outside the two-port macros is still more than 100 um from every cluster, one more cluster goes to the
+nearest free place (four in run place-1e, 183 clusters in all). Each
 cluster holds two scan flip-flops on a leaf of the ungated core clock and in a scan chain, inverters, NAND, NOR, XOR,
 AND-OR and multiplexer cells, a buffer and tie cells, with every input tied. Together they take at least 2% of the
 cell area.

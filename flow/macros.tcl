@@ -152,9 +152,10 @@ blockage $corridor_left $core_bottom $core_right $core_top
 puts [format "macros: %d delay lines, %d banks, corridor %.1f um, %d pass-through flops in %d rows" \
   [llength $delay_lines] [llength $banks] $corridor_width [llength $tx_flops] $band_rows]
 
-# Each SRAM output that feeds a single register gets that register in the
-# channel row next to its pin, because the macro drives at most 64 fF and its
-# clock-to-output leaves little of the period. Rows fill from the pin edge out.
+# Each SRAM pin that meets a single register gets that register in the channel
+# row next to it, because the macro drives at most 64 fF, its clock-to-output
+# leaves little of the period and its setup takes half of it. Rows fill from
+# the pin edge out.
 set read_registers 0
 foreach inst [concat $delay_lines $banks [list $coefficients]] {
   set box [$inst getBBox]
@@ -170,44 +171,52 @@ foreach inst [concat $delay_lines $banks [list $coefficients]] {
   set registers {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set loads {}
+    set others {}
     foreach other [$net getITerms] {
-      if {[$other isInputSignal]} {
-        lappend loads $other
+      if {[$other getInst] ne $inst} {
+        lappend others $other
       }
     }
-    set flop [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match sg13g2_*df* [[$flop getMaster] getName]]} {
+    if {[llength $others] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set flop [[lindex $others 0] getInst]
+    if {![string match sg13g2_*df* [[$flop getMaster] getName]] || [$flop getPlacementStatus] eq "FIRM"} {
       continue
     }
     set pin_box [$iterm getBBox]
-    lappend registers [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $flop]
+    lappend registers [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $flop [$iterm isOutputSignal]]
   }
-  set row_end {}
-  foreach entry [lsort -real -index 0 $registers] {
-    lassign $entry pin_x flop
-    set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
-    set wanted [expr {$core_left + round(($pin_x - $width / 2.0 - $core_left) / $site_width) * $site_width}]
-    for {set level 0} {$level < 4} {incr level} {
-      set free $macro_left
-      if {[dict exists $row_end $level]} {
-        set free [dict get $row_end $level]
-      }
-      set x [expr {max($wanted, $free)}]
-      set x [expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}]
-      if {$x + $width <= $macro_right || $level == 3} {
-        break
-      }
+  # rows of registers in pin order, read registers nearest the macro, each row
+  # packed round the mean of its pins
+  set registers [lsort -integer -decreasing -index 2 [lsort -real -index 0 $registers]]
+  set widest 0.0
+  foreach entry $registers {
+    set widest [expr {max($widest, [[[lindex $entry 1] getMaster] getWidth] / double($dbu))}]
+  }
+  set per_row [expr {int(floor(($macro_right - $macro_left) / $widest))}]
+  for {set first 0; set level 0} {$first < [llength $registers]} {incr first $per_row; incr level} {
+    set group [lrange $registers $first [expr {$first + $per_row - 1}]]
+    set total 0.0
+    set pins 0.0
+    foreach entry $group {
+      set total [expr {$total + [[[lindex $entry 1] getMaster] getWidth] / double($dbu)}]
+      set pins [expr {$pins + [lindex $entry 0]}]
     }
-    dict set row_end $level [expr {$x + $width}]
+    set x [expr {min(max($pins / [llength $group] - $total / 2.0, $macro_left), $macro_right - $total)}]
+    set x [expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}]
     set row [expr {$first_row + $row_step * $level}]
-    $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
-    $flop setLocation [expr {round($x * $dbu)}] [expr {round(($core_bottom + $row * $row_height) * $dbu)}]
-    $flop setPlacementStatus FIRM
-    incr read_registers
+    foreach entry $group {
+      set flop [lindex $entry 1]
+      $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+      $flop setLocation [expr {round($x * $dbu)}] [expr {round(($core_bottom + $row * $row_height) * $dbu)}]
+      $flop setPlacementStatus FIRM
+      set x [expr {$x + [[$flop getMaster] getWidth] / double($dbu)}]
+      incr read_registers
+    }
   }
 }
-puts "macros: $read_registers read registers placed at their pins"
+puts "macros: $read_registers registers placed at their pins"

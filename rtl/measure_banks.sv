@@ -73,6 +73,11 @@ module measure_banks
   logic [7:0]             lane_hit;
   logic [7:0]             fit_hit;
   logic [7:0]             reg_hit;
+  logic [7:0]             macro_men;
+  logic [7:0]             macro_wen;
+  logic [7:0]             macro_ren;
+  logic [7:0][7:0]        macro_addr;
+  logic [7:0][31:0]       macro_din;
   logic [7:0][31:0]       macro_dout;
   logic [7:0][31:0]       bank_data;
 
@@ -80,10 +85,16 @@ module measure_banks
   logic                   fit_valid_2;
   logic [2:0]             fit_bank_1;
   logic [2:0]             fit_bank_2;
+  logic                   fit_valid_3;
+  logic [2:0]             fit_bank_3;
+  logic                   fit_valid_4;
   logic                   reg_valid_1;
   logic                   reg_valid_2;
   logic [2:0]             reg_bank_1;
   logic [2:0]             reg_bank_2;
+  logic                   reg_valid_3;
+  logic [2:0]             reg_bank_3;
+  logic                   reg_valid_4;
 
   function automatic logic [15:0] round_bin(input logic signed [36:0] value, input logic [4:0] shift);
     logic signed [37:0] shifted;
@@ -176,13 +187,32 @@ module measure_banks
     assign fit_hit[b] = fb_gnt && fb_bank == 3'(b);
     assign reg_hit[b] = rb_gnt && rb_bank == 3'(b);
 
+    // Every macro input is registered at the macro's pins, because its setup
+    // time at the slow corner takes half the period.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        macro_men[b] <= 1'b0;
+        macro_wen[b] <= 1'b0;
+        macro_ren[b] <= 1'b0;
+      end else begin
+        macro_men[b] <= lane_hit[b] || fit_hit[b] || reg_hit[b];
+        macro_wen[b] <= lane_hit[b] || (reg_hit[b] && rb_write);
+        macro_ren[b] <= fit_hit[b] || (reg_hit[b] && !rb_write);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      macro_addr[b] <= lane_hit[b] ? write_address : (fit_hit[b] ? fb_addr : rb_addr);
+      macro_din[b] <= lane_hit[b] ? ((b % 2) == 1 ? mirror_word : tone_word) : rb_wdata;
+    end
+
     sram_1p_256x32 memory (
       .clk(clk),
-      .men(lane_hit[b] || fit_hit[b] || reg_hit[b]),
-      .wen(lane_hit[b] || (reg_hit[b] && rb_write)),
-      .ren(fit_hit[b] || (reg_hit[b] && !rb_write)),
-      .addr(lane_hit[b] ? write_address : (fit_hit[b] ? fb_addr : rb_addr)),
-      .din(lane_hit[b] ? ((b % 2) == 1 ? mirror_word : tone_word) : rb_wdata),
+      .men(macro_men[b]),
+      .wen(macro_wen[b]),
+      .ren(macro_ren[b]),
+      .addr(macro_addr[b]),
+      .din(macro_din[b]),
       .dout(macro_dout[b])
     );
 
@@ -197,13 +227,21 @@ module measure_banks
     if (!rst_n) begin
       fit_valid_1 <= 1'b0;
       fit_valid_2 <= 1'b0;
+      fit_valid_3 <= 1'b0;
+      fit_valid_4 <= 1'b0;
       reg_valid_1 <= 1'b0;
       reg_valid_2 <= 1'b0;
+      reg_valid_3 <= 1'b0;
+      reg_valid_4 <= 1'b0;
     end else begin
       fit_valid_1 <= fb_gnt;
       fit_valid_2 <= fit_valid_1;
+      fit_valid_3 <= fit_valid_2;
+      fit_valid_4 <= fit_valid_3;
       reg_valid_1 <= rb_gnt && !rb_write;
       reg_valid_2 <= reg_valid_1;
+      reg_valid_3 <= reg_valid_2;
+      reg_valid_4 <= reg_valid_3;
     end
   end
 
@@ -212,11 +250,18 @@ module measure_banks
     fit_bank_2 <= fit_bank_1;
     reg_bank_1 <= rb_bank;
     reg_bank_2 <= reg_bank_1;
+    fit_bank_3 <= fit_bank_2;
+    reg_bank_3 <= reg_bank_2;
   end
 
-  assign fb_rdata = bank_data[fit_bank_2];
-  assign fb_rvalid = fit_valid_2;
-  assign rb_rdata = bank_data[reg_bank_2];
-  assign rb_rvalid = reg_valid_2;
+  // the bank select is registered apart from the data, so the mux spans the
+  // banks in a cycle of its own
+  always_ff @(posedge clk) begin
+    fb_rdata <= bank_data[fit_bank_3];
+    rb_rdata <= bank_data[reg_bank_3];
+  end
+
+  assign fb_rvalid = fit_valid_4;
+  assign rb_rvalid = reg_valid_4;
 
 endmodule

@@ -1,6 +1,9 @@
 Runs
 ====
 
+One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates, 0.25 ns
+setup uncertainty and scan flops in, before the clock tree. DRC has not been run on any database yet.
+
 .. list-table::
    :header-rows: 1
 
@@ -20,16 +23,63 @@ Runs
      - not timed
      - not timed
      - none
-     - none
+     - not run
      - 616,720 standard cells
    * - synth-1 (LANES 3)
-     - this record's commit
+     - 4a91030
      - synthesis
      - not timed
      - not timed
      - not timed
      - none
-     - none
+     - not run
      - 532,966 standard cells
+   * - place-1a
+     - working tree after 92aacb9
+     - global placement, detailed placement failed
+     - not reached
+     - not reached
+     - not timed
+     - 27.6% of placement tiles (estimate)
+     - not run
+     - 604,043 movable
+   * - place-1b, groute-1
+     - working tree at 146f347
+     - global route
+     - -1.333 placed, -2.366 routed globally
+     - -9.17 placed, -150.4 routed globally
+     - -0.616 (ideal clocks)
+     - 0
+     - not run
+     - not recorded
+   * - place-1c
+     - working tree at 5742811
+     - detailed placement
+     - -0.122
+     - -0.43
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - place-1d
+     - working tree at c04d511
+     - detailed placement
+     - -0.022
+     - -0.13
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - place-1e
+     - 92438c8
+     - detailed placement
+     - -0.089
+     - -0.98
+     - not timed
+     - not run
+     - not run
+     - 1,810,153 design (56%)
 
-Records: ``synth-1.rst``.
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``mutants-1.rst`` (mutant
+survivors and the bench checks that answer them). ``place.png`` is the placement of place-1e, drawn by
+``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched.

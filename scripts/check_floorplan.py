@@ -309,6 +309,7 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"{'FLOORPLAN FAIL' if failures else 'FLOORPLAN PASS'}: {len(failures)} failed")
+    sys.stdout.flush()
     os._exit(1 if failures else 0)
 
 

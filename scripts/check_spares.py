@@ -242,6 +242,7 @@ def main():
     if not path.is_file():
         print(f"FAIL {path} does not exist")
         print("SPARES FAIL: the database could not be read")
+        sys.stdout.flush()
         os._exit(1)
     db = odb.dbDatabase.create()
     odb.read_db(db, str(path))
@@ -249,6 +250,7 @@ def main():
     if block is None:
         print(f"FAIL {path} holds no block")
         print("SPARES FAIL: the database could not be read")
+        sys.stdout.flush()
         os._exit(1)
 
     clusters = clusters_of(block)
@@ -288,6 +290,7 @@ def main():
     if len(failures) > 40:
         print(f"FAIL and {len(failures) - 40} more")
     print(f"{'SPARES FAIL' if failures else 'SPARES PASS'}: {len(failures)} failed")
+    sys.stdout.flush()
     os._exit(1 if failures else 0)
 
 

@@ -1,0 +1,101 @@
+place-1: first placements on the designed floorplan
+===================================================
+
+Five runs took the whole design, LANES = 3, from synthesis through global and detailed placement with the flow in
+``flow/`` (OpenROAD 26Q2, 8 threads, slow 1.08 V 125 C Liberty, 5% derates, 0.25 ns setup uncertainty, scan flops
+in, placement parasitics). Each run changed what the previous one showed to be the cause of its worst paths or
+failures. Only the last run's inputs are committed as they ran (92438c8). The others ran from the working tree
+between the commits named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - inputs
+     - placed WNS (ns)
+     - placed TNS (ns)
+     - rounding carry-in at 1 (ns)
+     - worst read-net load (fF)
+   * - place-1a
+     - corridor 250 um, hard; layer adjustments before placement
+     - not reached
+     - not reached
+     - not timed
+     - not timed
+   * - place-1b
+     - corridor 150 um; Han-Carlson adders; accumulator product pre-negated (146f347)
+     - -1.333
+     - -9.17
+     - -1.284
+     - 161 (at global placement)
+   * - place-1c
+     - buffer chains removed; multiplier in two stages (5742811)
+     - -0.122
+     - -0.43
+     - not repaired
+     - 89.6
+   * - place-1d
+     - read registers at their pins; edge rows; spare clusters (c04d511)
+     - -0.022
+     - -0.13
+     - +0.127
+     - 18.7
+   * - place-1e
+     - update add split at bit 17; prefix adders kept in the fit unit (92438c8)
+     - -0.089
+     - -0.98
+     - +1.300
+     - 18.8
+
+place-1a stopped in detailed placement on 30 buffers that global placement had left inside the 250 um corridor
+next to the east pins, which a hard blockage kept them from leaving. Global placement also saw 27.6% of its tiles
+overflowed, because the routing-layer adjustments meant for global routing were already set and the corridor took
+545,000 um² from the logic. The adjustments moved to the global-route stage, the corridor narrowed to the 150 um
+that the pass-through bus needs (256 tracks at 0.48 um), and detailed placement may now move a cell up to 500 um.
+
+.. code-block:: text
+
+   [INFO GPL-0042] Number of overflowed tiles: 17454 (27.60%)
+   [ERROR DPL-0036] Detailed placement failed.
+
+place-1b placed, and its global route had no overflow (run groute-1 below). Its worst paths were the fit unit's
+66-bit accumulator, whose add and subtract logic sat in front of the adder, and its 19 x 18 product. The first was
+fixed by gating and negating the multiplier's first operand at issue, so the accumulator adds the product directly.
+The product path ended in a run of nine ``rebuffer`` cells, 1.1 ns in all, that timing repair had strung onto it:
+
+.. code-block:: text
+
+   0.054 0.000 3.934 ^ rebuffer21508/A (sg13g2_buf_1)
+   ...
+   worst slack max -1.333
+
+Placement now removes every rebuffer that drives only another rebuffer after repair and repairs again by sizing,
+and the multiplier forms two partial products in one stage and adds them in the next.
+
+place-1c was within the target of -0.41 ns. Its worst endpoints were the delay lines' read registers, which
+global placement had pulled up to 500 um from their pins towards the lanes (89.6 fF on a 64 fF pin). The floorplan
+now places every SRAM read register in the channel row at its pin. The rounding carry-in path was not yet timed
+with the enable at 1.
+
+place-1d repaired with the enable at 1 and reached +0.127 ns there. The path was a 34-bit ripple, because Yosys's
+generic ABC pass had folded the Han-Carlson tree back into a ripple chain before the Liberty mapping. A trial of
+the fit unit alone (build/abc, not committed) gave 4.10 ns for the low half with the generic pass and 3.40 ns
+without it. The update is now split at bit 17 over two cycles, the generic pass skips the fit unit, and placement
+repairs the carry-in path against a limit 1 ns short of the period.
+
+place-1e is the committed state. Its remaining negative endpoints are the banks' mirror-word registers (-0.089 ns)
+and a few lane and ingest registers, all within the target.
+
+.. code-block:: text
+
+   read nets: worst load 18.8 fF, worst slack 0.647 ns
+   rounding carry-in: slack 1.300 ns with the enable at 1
+   worst slack max -0.089
+   tns max -0.979
+   Design area 1810153 um^2 56% utilization.
+
+The placed design holds 54,079 instances: 13 macros, 45,031 logic and tie cells, 5,375 repair buffers and 3,660
+spare cells in 183 clusters. ``scripts/check_floorplan.py``, ``scripts/check_spares.py`` and
+``signoff run --early`` passed on it. The floorplan check was seen to fail on a copy with the coefficient SRAM
+moved 5 um and a register moved into the corridor (three failures). Hold, clock tree, routing and the fast corner
+were not run in this series.

@@ -1,35 +1,47 @@
 # Colymbus-IQC
 
-Colymbus-IQC is the IQ-imbalance calibration engine of a four-chain cellular transceiver, on IHP SG13G2 at 122.88 MHz. It measures looped-back transmit tones and their images with sliding-DFT lanes, fits a 16-tap widely linear compensator for each chain and gain state, and writes the coefficients to the receive front end. It also carries the transmit path's 256-bit bus through one register stage. The level is `iqc_engine`.
+Colymbus-IQC is the IQ-imbalance calibration engine of a four-chain cellular transceiver, on IHP SG13G2 at 122.88 MHz. It measures looped-back transmit tones and their images with sliding-DFT lanes, fits a 16-tap widely linear compensator for each chain and gain state, and writes the coefficients to the receive front end. It also carries the transmit path's 256-bit bus through one register stage. The level is `iqc_engine`, one flat block with 13 SRAM macros.
+
+<img src="runs/place.png" width="320" alt="placement of run place-1e">
+
+Placement of run place-1e (commit 92438c8): delay lines in the south-west, banks in the north-west, the fit band and coefficient SRAM between them, logic to the east, the pass-through corridor along the east edge with its register at half height.
 
 ## State
 
-This is a work-in-progress snapshot. The RTL passes the self-checking bench under `signoff run --only lock,design,bench` (commit a64cb52). No synthesis of the whole design, placement or other sign-off check has been run yet, so there is no layout picture.
+The design is placed on its floorplan and meets the placement timing target. It is not routed and not signed off. Figures come from commit 92438c8 unless a row says otherwise.
 
-| target | specification | measured |
-|---|---|---|
-| core clock | 122.88 MHz (8.138 ns), slow corner | not yet run |
-| register clock | 50 MHz | not yet run |
-| cells | about 32,000 | not yet synthesized |
-| utilization | 52% before spares | not yet placed |
-| static IR drop | 2.5% per rail | not yet run |
-| throughput | one slot per 1,024 cycles (at most 1,025) | 1,024: 65,536 cycles for 64 slots, bench run workload, commit a64cb52 |
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 122.88 MHz (8.138 ns), slow corner | placed WNS -0.089 ns, TNS -0.98 ns (target: no worse than -0.41 ns at placement) | place-1e |
+| register clock | 50 MHz | met at placement, worst slack +9.47 ns | place-1e |
+| rounding carry-in path (respin) | at least 1 ns setup slack | +1.300 ns with the enable at 1, placed | place-1e |
+| SRAM read nets | below 64 fF | worst 18.8 fF; worst read-path slack +0.647 ns, placed | place-1e |
+| cells | about 32,000 | 38,580 synthesized with 13 macros (LANES = 3, the smallest allowed); 54,079 placed, of which 5,375 repair buffers and 3,660 spare cells | synth in place-1e |
+| utilization | 52% before spares | 52.0% at the floorplan, 56% after placement with repair and spares | place-1e |
+| spare cells | at least 2%, every core point within 100 um | 51,133 um² in 183 clusters (7% of cell area); only the centre bands of the four two-port macros lie beyond 100 um | place-1e |
+| throughput | one slot per 1,024 cycles (at most 1,025) | 1,024: 90,112 cycles for 88 slots | bench run workload |
+| mutants | 85% of 30, 70% of 20 control | 25 of 30 (83.3%) and 17 of 20; listed in `signoff/pending` | mut-head, 5742811 |
+| static IR drop | 2.5% per rail | not run | |
+| scan | eight chains within 10% | eight chains of 709 to 710 flops, stitched by OpenROAD; no lockup latch yet | place-1e |
 
-What exists:
-- The reference model (`model/`), with its tests, and the generator of the bench's inputs (`tests/cases/generate.py`).
-- The RTL (`rtl/`), with LANES = 4 so far. Unit syntheses counted about 21,700 cells for the four lanes and 7,300 for the fit unit; the lane count is set once the whole design is synthesized.
-- The self-checking testbench (`tb/`), eight runs, all passing on the RTL: workload, lanes, fit, links, resets, capture, passthrough and regmap.
-- Draft documents (`doc/`) and draft constraints (`constraints/`).
-- The beginning of the flow (`flow/`).
+What is closed: the specification, interface specification and reference model; the RTL at LANES = 3; the self-checking bench (eight runs, passing); constraints for `func` and `shift` (early sign-off passes); synthesis, floorplan, macro and pin placement, power grid, spare clusters, scan stitching and placement, all from `make`.
 
-What is still open: every sign-off check beyond lock, design and bench (mutants and coverage first), synthesis and the lane count, the floorplan, placement, routing and the hand-off views.
+What is open: the clock trees, detailed routing, fill and GDS; the whole sign-off run (slack with extracted parasitics, hold, the fast corner, IR drop, DRC, LVS, equivalence); lockup latches and the register-domain chain tail; the scan shift simulation; coverage; the trial of the late changes; the hand-off views. The mutant bar is missed by one mutant that is equivalent in context (`runs/mutants-1.rst`). The locked cell limit (64,000) is twice the statement of work's 32,000 and is listed in `signoff/pending`.
 
 ## Test command
 
-`make ci` runs the model's tests, checks that the generated test inputs in `tests/cases/` match their generator, and runs `signoff run signoff/iqc_engine.toml --only lock,design,bench`. CI calls it through `.ci/run`.
+`make ci` is the test command, and `.ci/run` calls it. It runs:
+
+- the model's tests, and a check that `tests/cases/` matches its generator;
+- `signoff run signoff/iqc_engine.toml --only lock,design,bench`, then `--only mutants`;
+- the flow through detailed placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply;
+- `signoff run --early` on the placed database;
+- `scripts/check_floorplan.py` (utilization, outline, halos, corridor, pin sides and pass-through columns, macro orientation, scan chains, routing layers) and `scripts/check_spares.py` (spare area, coverage, cluster mix).
+
+`make groute` adds global routing, and `make picture` draws `runs/place.png`. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes.
 
 ## Tools
 
-- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. So far only its lock, design and bench checks have been run on this design.
-- Python 3 with NumPy and pytest.
-- Yosys, OpenROAD and Verilator, as installed on the machine.
+- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off; so far its lock, design, bench, mutants and early checks have been run on this design.
+- Yosys with read_slang, OpenROAD and Verilator, as installed; the IHP SG13G2 kit in `$PDK_ROOT`.
+- Python 3 with NumPy and pytest; KLayout for the picture.
