@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants synth floorplan global-place place groute early floorplan-check spares-check picture clean
+.PHONY: ci model-test cases bench mutants synth floorplan global-place place cts groute route final gds early floorplan-check spares-check picture clean
 
 ci: model-test cases bench mutants place early floorplan-check spares-check
 
@@ -50,10 +50,41 @@ place: global-place
 	  --inputs $(BUILD)/global_place.odb $(SETUP) flow/place.tcl flow/spares.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/place.odb -- $(OPENROAD) flow/place.tcl
 
-groute: place
+cts: place
+	$(STAGE) cts --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/place.odb $(SETUP) flow/cts.tcl flow/reports.tcl $(SDC) \
+	  --outputs $(BUILD)/cts.odb -- $(OPENROAD) flow/cts.tcl
+
+groute: cts
 	$(STAGE) groute --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/place.odb $(SETUP) flow/groute.tcl $(SDC) \
+	  --inputs $(BUILD)/cts.odb $(SETUP) flow/groute.tcl $(SDC) \
 	  --outputs $(BUILD)/groute.odb -- $(OPENROAD) flow/groute.tcl
+
+route: cts
+	$(STAGE) route --build $(BUILD) \
+	  --inputs $(BUILD)/cts.odb $(SETUP) flow/route.tcl flow/reports.tcl $(SDC) \
+	  --outputs $(BUILD)/route.odb -- $(OPENROAD) flow/route.tcl
+
+final: route
+	$(STAGE) final --build $(BUILD) \
+	  --inputs $(BUILD)/route.odb $(SETUP) flow/final.tcl \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def -- $(OPENROAD) flow/final.tcl
+
+# The platform's layer file gets the LEF paths at run time, and the kit's cell
+# and macro streams are merged under the routed DEF.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(KIT)/sg13g2_sram/lef/$(macro).lef)
+GDS_IN := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+gds: final
+	sed 's|<lef-files></lef-files>|$(foreach lef,$(LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(BUILD)/klayout.lyt
+	$(STAGE) gds --build $(BUILD) --inputs $(BUILD)/final.def $(BUILD)/klayout.lyt --outputs $(BUILD)/final.gds -- \
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_IN)" \
+	  -rd seal_file="" -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
 # checks on the placed design
 early: place

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage place
+open_stage cts
 
 # Metal2 and Metal3 carry the cells' pin access, so they keep more reserve
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5

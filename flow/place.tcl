@@ -12,9 +12,52 @@ set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
 set_max_delay 7.138 -through $round_gate
 
-# The corridor kept logic out of global placement. From here on it is a soft
-# blockage, so that repair can put repeaters of the bus and the east ports there.
+# Logic that legalization leaves in the corridor goes just west of it, legalized
+# with the corridor blocked and everything else fixed, so that the corridor holds
+# only the bus, its repeaters and the spares.
+proc clear_corridor {} {
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set corridor $blockage
+    }
+  }
+  set box [$corridor getBBox]
+  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set left [lindex $bounds 0]
+  set moved {}
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $left && ![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+      $inst setLocation [expr {$left - [$cell getDX]}] [$cell yMin]
+      lappend moved $inst
+    } else {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  if {[llength $moved] > 0} {
+    set hard [odb::dbBlockage_create $block {*}$bounds]
+    odb::dbBlockage_destroy $corridor
+    detailed_placement -max_displacement {100 40}
+    set corridor [odb::dbBlockage_create $block {*}$bounds]
+    $corridor setSoft
+    odb::dbBlockage_destroy $hard
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "place: [llength $moved] cells moved out of the corridor"
+}
+
 set block [ord::get_db_block]
+
+# The corridor kept logic out of global placement. From here on it is a soft
+# blockage, so that repair can put repeaters of the bus and the ports there.
 set core [$block getCoreArea]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -64,10 +107,14 @@ foreach inst [$block getInsts] {
 # every endpoint constrained once the chains are in
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 
-# electrical repair, then legal placement
+# a buffer at every port, then electrical repair and legal placement
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
 detailed_placement -max_displacement {500 300}
+clear_corridor
+
 
 # setup repair on legal placement
 proc buffer_chains {} {
@@ -104,7 +151,8 @@ foreach inst [$block getInsts] {
     $inst swapMaster $spare_master
   }
 }
-detailed_placement -max_displacement {100 20}
+legalize -max_displacement {100 20}
+clear_corridor
 check_placement -verbose
 
 unset_path_exceptions -through $round_gate

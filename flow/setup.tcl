@@ -65,4 +65,21 @@ proc save_stage {name} {
   file rename -force $build/$name.odb.tmp $build/$name.odb
 }
 
+# Detailed placement with the fixed cells released, since repair may have
+# resized the registers at the SRAM pins and the pass-through flops. They are
+# fixed again afterwards.
+proc legalize {args} {
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      lappend fixed $inst
+    }
+  }
+  detailed_placement {*}$args
+  foreach inst $fixed {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

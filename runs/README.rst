@@ -79,7 +79,34 @@ setup uncertainty and scan flops in, before the clock tree. DRC has not been run
      - not run
      - not run
      - 1,810,153 design (56%)
+   * - groute-1e
+     - 92438c8
+     - global route, no clock tree
+     - -4.608
+     - -174.4
+     - -0.584 (ideal clocks)
+     - 354 edges
+     - not run
+     - 1,810,153 design
+   * - place-1f
+     - this row's commit
+     - detailed placement
+     - -0.038
+     - -0.93
+     - not timed
+     - not run
+     - not run
+     - 1,849,319 design (57%)
+   * - cts-1
+     - working tree before this row's commit
+     - clock tree, hold repair, failed legalization
+     - -0.066
+     - not recorded
+     - -1.145 before repair
+     - not run
+     - not run
+     - not recorded
 
 Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``mutants-1.rst`` (mutant
-survivors and the bench checks that answer them). ``place.png`` is the placement of place-1e, drawn by
+survivors and the bench checks that answer them). ``place.png`` is the placement of place-1f, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched.

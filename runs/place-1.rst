@@ -1,11 +1,11 @@
 place-1: first placements on the designed floorplan
 ===================================================
 
-Five runs took the whole design, LANES = 3, from synthesis through global and detailed placement with the flow in
+Six runs took the whole design, LANES = 3, from synthesis through global and detailed placement with the flow in
 ``flow/`` (OpenROAD 26Q2, 8 threads, slow 1.08 V 125 C Liberty, 5% derates, 0.25 ns setup uncertainty, scan flops
 in, placement parasitics). Each run changed what the previous one showed to be the cause of its worst paths or
-failures. Only the last run's inputs are committed as they ran (92438c8). The others ran from the working tree
-between the commits named below.
+failures. Run place-1e ran from commit 92438c8 and place-1f from the commit that adds this row. The others ran from
+the working tree between the commits named below.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +46,12 @@ between the commits named below.
      - -0.98
      - +1.300
      - 18.8
+   * - place-1f
+     - bank inputs registered at the pins; a buffer at every port; corridor cleared of logic
+     - -0.038
+     - -0.93
+     - +1.244
+     - 20.1
 
 place-1a stopped in detailed placement on 30 buffers that global placement had left inside the 250 um corridor
 next to the east pins, which a hard blockage kept them from leaving. Global placement also saw 27.6% of its tiles
@@ -83,19 +89,40 @@ the fit unit alone (build/abc, not committed) gave 4.10 ns for the low half with
 without it. The update is now split at bit 17 over two cycles, the generic pass skips the fit unit, and placement
 repairs the carry-in path against a limit 1 ns short of the period.
 
-place-1e is the committed state. Its remaining negative endpoints are the banks' mirror-word registers (-0.089 ns)
-and a few lane and ingest registers, all within the target.
+place-1e met the target at placement, but its global route (groute-1e) read -4.61 ns on the path from the fit
+unit's bank-fetch register to a bank's address. The single-port macro's setup time at the slow corner is 3.92 ns,
+and the routed wire from the arbiter's mux added 2.03 ns:
 
 .. code-block:: text
 
-   read nets: worst load 18.8 fF, worst slack 0.647 ns
-   rounding carry-in: slack 1.300 ns with the enable at 1
-   worst slack max -0.089
-   tns max -0.979
-   Design area 1810153 um^2 56% utilization.
+   2.03 8.58 v u_measure_path.measure_banks.bank[2].memory.macro/A_ADDR[6] (RM_IHPSG13_1P_256x32_c2_bm_bist)
+   -3.92 3.97 library setup time
+   -4.61 slack (VIOLATED)
 
-The placed design holds 54,079 instances: 13 macros, 45,031 logic and tie cells, 5,375 repair buffers and 3,660
-spare cells in 183 clusters. ``scripts/check_floorplan.py``, ``scripts/check_spares.py`` and
-``signoff run --early`` passed on it. The floorplan check was seen to fail on a copy with the coefficient SRAM
-moved 5 um and a register moved into the corridor (three failures). Hold, clock tree, routing and the fast corner
-were not run in this series.
+groute-1e also had 354 overflowed edges, most on Metal4 and Metal5. The banks now register every macro input, and
+the floorplan places those registers at their pins with the read registers nearest the macro.
+
+place-1f is the committed state. It also puts a buffer at every port (``buffer_ports``), which sign-off's electrical
+check asks for, and moves any logic that legalization leaves in the corridor just west of it.
+
+.. code-block:: text
+
+   place: 6 cells moved out of the corridor
+   read nets: worst load 20.1 fF, worst slack 0.615 ns
+   rounding carry-in: slack 1.244 ns with the enable at 1
+   worst slack max -0.038
+   tns max -0.933
+   Design area 1849319 um^2 57% utilization.
+
+The placed design holds 56,112 instances: 13 macros, 45,867 logic and tie cells, 6,532 buffers from port buffering
+and repair, and 3,700 spare cells in 185 clusters. ``scripts/check_floorplan.py``, ``scripts/check_spares.py`` and
+``signoff run --early`` passed on it. The floorplan check was seen to fail on a copy of place-1e with the
+coefficient SRAM moved 5 um and a register moved into the corridor (three failures). The spare check was seen to
+fail on copies with a cluster removed, a gate removed and a flop's reset untied.
+
+A first clock-tree trial (cts-1, ``flow/cts.tcl`` on the place-1f netlist before port buffering) built the trees
+and repaired setup to -0.066 ns, but hold repair found 1,227 failing endpoints, the worst -1.145 ns at a delay
+line's ``A_DIN``, and inserted 1,913 buffers, which detailed placement could not legalize (DPL-0036). The SRAM
+clock pins sit on a tree of their own (``clk`` for macros, 28 sinks) whose latency differs from the registers', and
+the pass-through register's clock arrives later than the mean. Both are open. Routing and the fast corner were
+not run in this series.

@@ -2,31 +2,31 @@
 
 Colymbus-IQC is the IQ-imbalance calibration engine of a four-chain cellular transceiver, on IHP SG13G2 at 122.88 MHz. It measures looped-back transmit tones and their images with sliding-DFT lanes, fits a 16-tap widely linear compensator for each chain and gain state, and writes the coefficients to the receive front end. It also carries the transmit path's 256-bit bus through one register stage. The level is `iqc_engine`, one flat block with 13 SRAM macros.
 
-<img src="runs/place.png" width="320" alt="placement of run place-1e">
+<img src="runs/place.png" width="320" alt="placement of run place-1f">
 
-Placement of run place-1e (commit 92438c8): delay lines in the south-west, banks in the north-west, the fit band and coefficient SRAM between them, logic to the east, the pass-through corridor along the east edge with its register at half height.
+Placement of run place-1f: delay lines in the south-west, banks in the north-west, the fit band and coefficient SRAM between them, logic to the east, the pass-through corridor along the east edge with its register at half height.
 
 ## State
 
-The design is placed on its floorplan and meets the placement timing target. It is not routed and not signed off. Figures come from commit 92438c8 unless a row says otherwise.
+The design is placed on its floorplan and meets the placement timing target. It is not routed and not signed off. Figures come from run place-1f, made from the commit that last changed this README, unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 122.88 MHz (8.138 ns), slow corner | placed WNS -0.089 ns, TNS -0.98 ns (target: no worse than -0.41 ns at placement) | place-1e |
+| core clock | 122.88 MHz (8.138 ns), slow corner | placed WNS -0.038 ns, TNS -0.93 ns (target: no worse than -0.41 ns at placement); global routing of place-1e read -4.61 ns, fixed in the RTL since but not routed again | place-1f |
 | register clock | 50 MHz | met at placement, worst slack +9.47 ns | place-1e |
-| rounding carry-in path (respin) | at least 1 ns setup slack | +1.300 ns with the enable at 1, placed | place-1e |
-| SRAM read nets | below 64 fF | worst 18.8 fF; worst read-path slack +0.647 ns, placed | place-1e |
-| cells | about 32,000 | 38,580 synthesized with 13 macros (LANES = 3, the smallest allowed); 54,079 placed, of which 5,375 repair buffers and 3,660 spare cells | synth in place-1e |
-| utilization | 52% before spares | 52.0% at the floorplan, 56% after placement with repair and spares | place-1e |
-| spare cells | at least 2%, every core point within 100 um | 51,133 um² in 183 clusters (7% of cell area); only the centre bands of the four two-port macros lie beyond 100 um | place-1e |
+| rounding carry-in path (respin) | at least 1 ns setup slack | +1.244 ns with the enable at 1, placed | place-1f |
+| SRAM read nets | below 64 fF | worst 20.1 fF; worst read-path slack +0.615 ns, placed | place-1f |
+| cells | about 32,000 | 39,026 synthesized with 13 macros (LANES = 3, the smallest allowed); 56,112 placed, of which 6,532 port and repair buffers and 3,700 spare cells | place-1f |
+| utilization | 52% before spares | 51.9% at the floorplan, 57% after placement with repair and spares | place-1f |
+| spare cells | at least 2%, every core point within 100 um | 51,692 um² in 185 clusters (7% of cell area); only the centre bands of the four two-port macros lie beyond 100 um | place-1f |
 | throughput | one slot per 1,024 cycles (at most 1,025) | 1,024: 90,112 cycles for 88 slots | bench run workload |
 | mutants | 85% of 30, 70% of 20 control | 25 of 30 (83.3%) and 17 of 20; listed in `signoff/pending` | mut-head, 5742811 |
 | static IR drop | 2.5% per rail | not run | |
-| scan | eight chains within 10% | eight chains of 709 to 710 flops, stitched by OpenROAD; no lockup latch yet | place-1e |
+| scan | eight chains within 10% | eight chains of 760 to 763 flops, stitched by OpenROAD; no lockup latch yet | place-1f |
 
 What is closed: the specification, interface specification and reference model; the RTL at LANES = 3; the self-checking bench (eight runs, passing); constraints for `func` and `shift` (early sign-off passes); synthesis, floorplan, macro and pin placement, power grid, spare clusters, scan stitching and placement, all from `make`.
 
-What is open: the clock trees, detailed routing, fill and GDS; the whole sign-off run (slack with extracted parasitics, hold, the fast corner, IR drop, DRC, LVS, equivalence); lockup latches and the register-domain chain tail; the scan shift simulation; coverage; the trial of the late changes; the hand-off views. The mutant bar is missed by one mutant that is equivalent in context (`runs/mutants-1.rst`). The locked cell limit (64,000) is twice the statement of work's 32,000 and is listed in `signoff/pending`.
+What is open: the clock trees (a first trial, cts-1, left 1,227 hold misses at the SRAM inputs and the pass-through register), detailed routing, fill and GDS; the whole sign-off run (slack with extracted parasitics, hold, the fast corner, IR drop, DRC, LVS, equivalence); lockup latches and the register-domain chain tail; the scan shift simulation; coverage; the trial of the late changes; the hand-off views. The mutant bar is missed by one mutant that is equivalent in context (`runs/mutants-1.rst`). The locked cell limit (64,000) is twice the statement of work's 32,000 and is listed in `signoff/pending`.
 
 ## Test command
 
