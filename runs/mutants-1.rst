@@ -126,3 +126,16 @@ one mutant. The item stands in ``signoff/pending`` with this figure.
 
    mut-head   FAIL  mutants      1 of 2 items passed, 181 s
               fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 3 set aside)
+
+Run on the registered bank inputs
+---------------------------------
+
+With the banks' macro inputs registered (1069c95) the draw changed again. The CI run of that commit caught 26 of 30
+over all modules (86.7%) and 17 of 20 control mutants, so both bars are met, and the pending row was removed.
+The survivors over all modules are 5, 11, 18 and 31 (here 'reg_req && core_up' stuck at 1 in the register port),
+each discussed above.
+
+.. code-block:: text
+
+   all      pass  86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   control  pass  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)

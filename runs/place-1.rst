@@ -122,7 +122,18 @@ fail on copies with a cluster removed, a gate removed and a flop's reset untied.
 
 A first clock-tree trial (cts-1, ``flow/cts.tcl`` on the place-1f netlist before port buffering) built the trees
 and repaired setup to -0.066 ns, but hold repair found 1,227 failing endpoints, the worst -1.145 ns at a delay
-line's ``A_DIN``, and inserted 1,913 buffers, which detailed placement could not legalize (DPL-0036). The SRAM
-clock pins sit on a tree of their own (``clk`` for macros, 28 sinks) whose latency differs from the registers', and
-the pass-through register's clock arrives later than the mean. Both are open. Routing and the fast corner were
-not run in this series.
+line's ``A_DIN``, and inserted 1,913 buffers, which detailed placement could not legalize (DPL-0036). A probe of
+the same tree (build/ctsx, not committed) showed the cause at the SRAMs: the macro's clock pin arrives 3.12 ns into
+the tree against 2.40 ns at the register that drives its input, and the macro asks for 0.92 ns of hold.
+
+.. code-block:: text
+
+   0.019    2.399 ^ u_measure_path.ingest.write_data[65]_reg/CLK (sg13g2_sdfrbpq_1)
+   0.003    3.120 ^ u_measure_path.line[2].delay_line.memory.macro/A_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
+   0.924    4.095   library hold time
+  -1.145   slack (VIOLATED)
+
+The pass-through register's hold misses in cts-1 came from the flow, which had read its constraints before the tree
+existed, so the port delays had no reference pin. Read in a session that starts with the tree built, the same path
+has +0.42 ns. Both fixes are open: the SRAM clock pins need an earlier tap of the tree, and the repair after the
+tree must start from a fresh reading of the constraints. Routing and the fast corner were not run in this series.

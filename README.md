@@ -20,13 +20,13 @@ The design is placed on its floorplan and meets the placement timing target. It 
 | utilization | 52% before spares | 51.9% at the floorplan, 57% after placement with repair and spares | place-1f |
 | spare cells | at least 2%, every core point within 100 um | 51,692 um² in 185 clusters (7% of cell area); only the centre bands of the four two-port macros lie beyond 100 um | place-1f |
 | throughput | one slot per 1,024 cycles (at most 1,025) | 1,024: 90,112 cycles for 88 slots | bench run workload |
-| mutants | 85% of 30, 70% of 20 control | 25 of 30 (83.3%) and 17 of 20; listed in `signoff/pending` | mut-head, 5742811 |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30 (86.7%) and 17 of 20 | CI run of 1069c95 |
 | static IR drop | 2.5% per rail | not run | |
 | scan | eight chains within 10% | eight chains of 760 to 763 flops, stitched by OpenROAD; no lockup latch yet | place-1f |
 
 What is closed: the specification, interface specification and reference model; the RTL at LANES = 3; the self-checking bench (eight runs, passing); constraints for `func` and `shift` (early sign-off passes); synthesis, floorplan, macro and pin placement, power grid, spare clusters, scan stitching and placement, all from `make`.
 
-What is open: the clock trees (a first trial, cts-1, left 1,227 hold misses at the SRAM inputs and the pass-through register), detailed routing, fill and GDS; the whole sign-off run (slack with extracted parasitics, hold, the fast corner, IR drop, DRC, LVS, equivalence); lockup latches and the register-domain chain tail; the scan shift simulation; coverage; the trial of the late changes; the hand-off views. The mutant bar is missed by one mutant that is equivalent in context (`runs/mutants-1.rst`). The locked cell limit (64,000) is twice the statement of work's 32,000 and is listed in `signoff/pending`.
+What is open: the clock trees (a first trial, cts-1, left hold misses of up to -1.15 ns at the SRAM inputs, whose clock pins arrive 0.7 ns after their registers' and need 0.92 ns of hold), detailed routing, fill and GDS; the whole sign-off run (slack with extracted parasitics, hold, the fast corner, IR drop, DRC, LVS, equivalence); lockup latches and the register-domain chain tail; the scan shift simulation; coverage; the trial of the late changes; the hand-off views. The mutant bars are met, by one mutant over all modules, and the draw changes with the RTL (`runs/mutants-1.rst`). The locked cell limit (64,000) is twice the statement of work's 32,000 and is listed in `signoff/pending`.
 
 ## Test command
 
