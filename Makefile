@@ -11,9 +11,9 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants synth floorplan global-place place cts groute route final gds early floorplan-check spares-check picture clean
+.PHONY: ci model-test cases bench mutants lane-counts synth floorplan global-place place clock-tree cts groute route final gds early floorplan-check spares-check picture clean
 
-ci: model-test cases bench mutants place early floorplan-check spares-check
+ci: model-test cases bench mutants lane-counts place early floorplan-check spares-check
 
 # model and generated inputs
 model-test:
@@ -29,6 +29,11 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) -j 8 --only mutants --out build/signoff/ci-mutants
+
+# the schedule at three and five lanes, outside sign-off
+lane-counts:
+	scripts/lane_count_sim.sh 3 workload lanes
+	scripts/lane_count_sim.sh 5 workload lanes
 
 # flow stages, each redone only when the content of its inputs changes
 synth:
@@ -50,10 +55,15 @@ place: global-place
 	  --inputs $(BUILD)/global_place.odb $(SETUP) flow/place.tcl flow/spares.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/place.odb -- $(OPENROAD) flow/place.tcl
 
-cts: place
+clock-tree: place
+	$(STAGE) clock_tree --build $(BUILD) \
+	  --inputs $(BUILD)/place.odb $(SETUP) flow/cts.tcl $(SDC) \
+	  --outputs $(BUILD)/clock_tree.odb -- $(OPENROAD) flow/cts.tcl
+
+cts: clock-tree
 	$(STAGE) cts --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/place.odb $(SETUP) flow/cts.tcl flow/reports.tcl $(SDC) \
-	  --outputs $(BUILD)/cts.odb -- $(OPENROAD) flow/cts.tcl
+	  --inputs $(BUILD)/clock_tree.odb $(SETUP) flow/repair.tcl flow/reports.tcl $(SDC) \
+	  --outputs $(BUILD)/cts.odb -- $(OPENROAD) flow/repair.tcl
 
 groute: cts
 	$(STAGE) groute --build $(BUILD) $(SDC_FAULTS) \

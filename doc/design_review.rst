@@ -30,8 +30,9 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - high
      - 4 x ceil(64/LANES) slots, each inside one gain state, a tone count in the tone word and no bank write from a
        lane without a tone.
-     - ``test_sweep_writes_every_word_once`` at 3, 4 and 5 lanes, ``test_straddling_schedule_is_rejected``. Short
-       simulations at LANES 3 and 5, planned.
+     - ``test_sweep_writes_every_word_once`` at 3, 4 and 5 lanes, ``test_straddling_schedule_is_rejected``. Bench runs
+       workload and lanes at LANES 3 and 5 by ``scripts/lane_count_sim.sh`` (``make lane-counts``, in CI): 88 and
+       52 slots.
    * - R3
      - A register reset during a stalled bank read, then a write in the first cycle after it, is acknowledged by the
        read's late acknowledge and never performed. A core reset while an acknowledge crosses returns cleared or torn

@@ -2,42 +2,61 @@ source [file join [file dirname [info script]] setup.tcl]
 
 open_stage place
 set_dont_use $dont_use
-source $root/flow/reports.tcl
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# The SRAM clock pins leave the register tree. They are fed from the clock port
+# ahead of it, so that each macro is clocked well before the registers at its
+# pins: its inputs need 0.9 ns of hold and its outputs take most of a cycle.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the register tree"
 
 # The kit's fanout limit of 8 binds the clock nets too, so leaves take eight
 # sinks at most and the trunk is buffered every 100 um.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets
-set_propagated_clock [all_clocks]
 
-# port budgets count from the mean arrival once the tree exists
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
-set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
-set_max_delay 7.138 -through $round_gate
-
-# setup, then hold at both corners
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
-legalize -max_displacement {100 20}
+# one buffer for the delay lines, one for the banks and one for the coefficient store
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set dbu [$block getDbUnitsPerMicron]
+foreach group {line bank coef} pattern {*delay_line* *measure_banks* *coef_store*} {
+  set pins {}
+  foreach iterm $sram_pins {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  set net [odb::dbNet_create $block sram_clock_$group]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$group]
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm X] connect $net
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    $iterm connect $net
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: sram_clock_$group drives [llength $pins] pins"
+}
+global_connect
+legalize -max_displacement {300 100}
 check_placement -verbose
 
-unset_path_exceptions -through $round_gate
-unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
-estimate_parasitics -placement
-report_round_path $build/cts_round_path.rpt
-report_clock_skew
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -path_group clk -group_path_count 20 -endpoint_path_count 1 -format end > $build/cts_endpoints.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $build/cts_hold.rpt
-report_design_area
-
-save_stage cts
+save_stage clock_tree

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+set ::clock_tree_built 1
 open_stage cts
+set_propagated_clock [all_clocks]
 
 # Metal2 and Metal3 carry the cells' pin access, so they keep more reserve
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
