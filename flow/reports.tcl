@@ -39,8 +39,10 @@ proc report_round_path {path} {
   set enable [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
   set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $enable] -filter "direction == input"]]
   set_case_analysis 1 $enable
-  report_checks -path_delay max -through $gate -format full -digits 3 > $path
-  set slack [get_property [lindex [find_timing_paths -path_delay max -through $gate] 0] slack]
+  report_checks -path_delay max -through $gate -format full -digits 3 -corner slow > $path
+  foreach corner {slow fast} {
+    set slack [get_property [lindex [find_timing_paths -path_delay max -through $gate -corner $corner] 0] slack]
+    puts [format "rounding carry-in: slack %.3f ns at the %s corner with the enable at 1" $slack $corner]
+  }
   unset_case_analysis $enable
-  puts [format "rounding carry-in: slack %.3f ns with the enable at 1" $slack]
 }

@@ -64,6 +64,14 @@ module measure_banks
   logic signed [36:0]     bin_mirror_q;
 
   logic                   write_valid;
+  logic                   shift_valid;
+  logic                   shift_last;
+  logic [1:0]             shift_chain;
+  logic [7:0]             shift_address;
+  logic signed [37:0]     shift_tone_i;
+  logic signed [37:0]     shift_tone_q;
+  logic signed [37:0]     shift_mirror_i;
+  logic signed [37:0]     shift_mirror_q;
   logic                   write_last;
   logic [1:0]             write_chain;
   logic [7:0]             write_address;
@@ -96,11 +104,15 @@ module measure_banks
   logic [2:0]             reg_bank_3;
   logic                   reg_valid_4;
 
-  function automatic logic [15:0] round_bin(input logic signed [36:0] value, input logic [4:0] shift);
-    logic signed [37:0] shifted;
+  // Shifting twice the value by s and then halving after the increment adds half
+  // an lsb for s >= 1 and is exact for s = 0. The shift and the increment take a
+  // cycle each.
+  function automatic logic signed [37:0] shift_bin(input logic signed [36:0] value, input logic [4:0] shift);
+    return $signed({value, 1'b0}) >>> shift;
+  endfunction
+
+  function automatic logic [15:0] round_bin(input logic signed [37:0] shifted);
     logic signed [36:0] rounded;
-    // shifting twice the value by s and then halving after the increment adds half an lsb for s >= 1 and is exact for s = 0
-    shifted = $signed({value, 1'b0}) >>> shift;
     rounded = 37'((shifted + 38'sd1) >>> 1);
     if (rounded[36:15] == '0 || rounded[36:15] == '1) begin
       return rounded[15:0];
@@ -122,7 +134,7 @@ module measure_banks
     end
   end
 
-  assign sweeping = (|lane_busy) || bin_valid || write_valid;
+  assign sweeping = (|lane_busy) || bin_valid || shift_valid || write_valid;
   assign busy_chain = run_chain;
 
   // results in lane order
@@ -150,10 +162,12 @@ module measure_banks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_valid <= 1'b0;
+      shift_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
       bin_valid <= pick_any;
-      write_valid <= bin_valid;
+      shift_valid <= bin_valid;
+      write_valid <= shift_valid;
     end
   end
 
@@ -169,11 +183,21 @@ module measure_banks
 
   // rounding and saturation
   always_ff @(posedge clk) begin
-    write_last <= bin_last;
-    write_chain <= bin_chain;
-    write_address <= bin_address;
-    tone_word <= {round_bin(bin_tone_i, meas_shift), round_bin(bin_tone_q, meas_shift)};
-    mirror_word <= {round_bin(bin_mirror_i, meas_shift), round_bin(bin_mirror_q, meas_shift)};
+    shift_last <= bin_last;
+    shift_chain <= bin_chain;
+    shift_address <= bin_address;
+    shift_tone_i <= shift_bin(bin_tone_i, meas_shift);
+    shift_tone_q <= shift_bin(bin_tone_q, meas_shift);
+    shift_mirror_i <= shift_bin(bin_mirror_i, meas_shift);
+    shift_mirror_q <= shift_bin(bin_mirror_q, meas_shift);
+  end
+
+  always_ff @(posedge clk) begin
+    write_last <= shift_last;
+    write_chain <= shift_chain;
+    write_address <= shift_address;
+    tone_word <= {round_bin(shift_tone_i), round_bin(shift_tone_q)};
+    mirror_word <= {round_bin(shift_mirror_i), round_bin(shift_mirror_q)};
   end
 
   assign slot_written = write_valid && write_last;
