@@ -17,7 +17,7 @@ set_max_delay 7.138 -through $round_gate
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
-legalize -max_displacement {200 60}
+legalize -max_displacement {500 300}
 check_placement -verbose
 
 unset_path_exceptions -through $round_gate

@@ -65,21 +65,18 @@ proc save_stage {name} {
   file rename -force $build/$name.odb.tmp $build/$name.odb
 }
 
-# Detailed placement with the fixed cells released, since repair may have
-# resized the registers at the SRAM pins and the pass-through flops. They are
-# fixed again afterwards.
+# Detailed placement around the fixed cells. Repair may have resized the scan
+# flops that stand fixed at the SRAM pins, in the corridor and in the spare
+# clusters, so they go back to their placed size first.
 proc legalize {args} {
-  set fixed {}
+  set flop [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-      lappend fixed $inst
+    set master [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match sg13g2_sdfrbpq_* $master] && $master ne "sg13g2_sdfrbpq_1"} {
+      $inst swapMaster $flop
     }
   }
   detailed_placement {*}$args
-  foreach inst $fixed {
-    $inst setPlacementStatus FIRM
-  }
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
