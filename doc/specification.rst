@@ -459,14 +459,14 @@ macros over the core area and leaving out spares, fill and decap. The macro area
 
 for the four 512x32 two-port macros (150,650 um² each), the eight 256x32 macros (49,489 um² each) and the 256x16 macro
 (28,127 um²). The standard-cell area A_std is that of the flow's synthesis after the flip-flops are replaced by
-scan flip-flops, 643,241 um² at LANES = 3 (run place-1e), and the core follows as
+scan flip-flops, 679,711 um² at LANES = 3 (run place-1g), and the core follows as
 
 .. math::
 
    A_{core} = \frac{A_{macro} + A_{std}}{0.52}, \qquad W = \sqrt{\tfrac{2}{3} A_{core}}, \qquad H = \tfrac{3}{2} W
 
 The floorplan script computes these from the netlist and rounds W to the site width and H to the row height, which
-gave a core of 1,463.52 x 2,196.18 um. The macros alone would give a core of at least 1,147 x 1,721 um. The
+gave a core of 1,479.36 x 2,222.64 um. The macros alone would give a core of at least 1,147 x 1,721 um. The
 standard-cell figure includes the scan flip-flops, which are large in this kit (63.5 um² for
 ``sg13g2_sdfrbpq_1``).
 
@@ -507,7 +507,7 @@ so that its pins face up. The clearances are these:
 
 The floorplan script places every register that an SRAM output drives alone in the channel row at its pin, filling
 rows outward from the pin edge, and fixes it there. The read registers at the pins keep every output net below the
-macro's 64 fF load limit (18.8 fF worst in run place-1e). The rows along the north and south core edges let spare
+macro's 64 fF load limit (20.1 fF worst in run place-1g). The rows along the north and south core edges let spare
 clusters reach the far edges of the end macros. The rows in a back-to-back
 gap carry spare clusters and fill, because a gap without rows would leave core points there more than 100 um from a
 spare cluster along the full 685 um length of a delay-line macro.
@@ -573,7 +573,7 @@ Spare clusters of one fixed mix are placed on a grid of about 140 um over the st
 of the corridor, the pin channels and the back-to-back gaps. A grid node that falls on a macro or a halo moves to the
 nearest legal row. Extra clusters stand beside the fit unit's update path and beside the status register. Where a
 point outside the two-port macros is still more than 100 um from every cluster, one more cluster goes to the
-nearest free place (four in run place-1e, 183 clusters in all). Each
+nearest free place (six in run place-1g, 185 clusters in all). Each
 cluster holds two scan flip-flops on a leaf of the ungated core clock and in a scan chain, inverters, NAND, NOR, XOR,
 AND-OR and multiplexer cells, a buffer and tie cells, with every input tied. Together they take at least 2% of the
 cell area.

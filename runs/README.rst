@@ -89,7 +89,7 @@ setup uncertainty and scan flops in, before the clock tree. DRC has not been run
      - not run
      - 1,810,153 design
    * - place-1f
-     - this row's commit
+     - 1069c95
      - detailed placement
      - -0.038
      - -0.93
@@ -97,8 +97,8 @@ setup uncertainty and scan flops in, before the clock tree. DRC has not been run
      - not run
      - not run
      - 1,849,319 design (57%)
-   * - cts-1
-     - working tree before this row's commit
+   * - cts-1a
+     - working tree before 1069c95
      - clock tree, hold repair, failed legalization
      - -0.066
      - not recorded
@@ -106,7 +106,25 @@ setup uncertainty and scan flops in, before the clock tree. DRC has not been run
      - not run
      - not run
      - not recorded
+   * - place-1g
+     - this row's commit
+     - detailed placement
+     - -0.092
+     - -0.092
+     - not timed
+     - not run
+     - not run
+     - 1,853,240 design (56%)
+   * - cts-1c
+     - this row's commit
+     - clock tree and repair, placement parasitics
+     - -0.125
+     - -0.125
+     - +0.030
+     - not run
+     - not run
+     - 1,945,163 design (59%)
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``mutants-1.rst`` (mutant
-survivors and the bench checks that answer them). ``place.png`` is the placement of place-1f, drawn by
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees), ``mutants-1.rst`` (mutant
+survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched.

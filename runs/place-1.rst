@@ -1,10 +1,10 @@
 place-1: first placements on the designed floorplan
 ===================================================
 
-Six runs took the whole design, LANES = 3, from synthesis through global and detailed placement with the flow in
+Seven runs took the whole design, LANES = 3, from synthesis through global and detailed placement with the flow in
 ``flow/`` (OpenROAD 26Q2, 8 threads, slow 1.08 V 125 C Liberty, 5% derates, 0.25 ns setup uncertainty, scan flops
 in, placement parasitics). Each run changed what the previous one showed to be the cause of its worst paths or
-failures. Run place-1e ran from commit 92438c8 and place-1f from the commit that adds this row. The others ran from
+failures. Run place-1e ran from commit 92438c8, place-1f from 1069c95 and place-1g from the commit that adds its row. The others ran from
 the working tree between the commits named below.
 
 .. list-table::
@@ -51,6 +51,12 @@ the working tree between the commits named below.
      - -0.038
      - -0.93
      - +1.244
+     - 20.1
+   * - place-1g
+     - bank words rounded over two cycles; fixed cells kept fixed in legalization
+     - -0.092
+     - -0.092
+     - +1.227
      - 20.1
 
 place-1a stopped in detailed placement on 30 buffers that global placement had left inside the 250 um corridor
@@ -102,8 +108,8 @@ and the routed wire from the arbiter's mux added 2.03 ns:
 groute-1e also had 354 overflowed edges, most on Metal4 and Metal5. The banks now register every macro input, and
 the floorplan places those registers at their pins with the read registers nearest the macro.
 
-place-1f is the committed state. It also puts a buffer at every port (``buffer_ports``), which sign-off's electrical
-check asks for, and moves any logic that legalization leaves in the corridor just west of it.
+place-1f also puts a buffer at every port (``buffer_ports``), which sign-off's electrical check asks for, and moves
+any logic that legalization leaves in the corridor just west of it.
 
 .. code-block:: text
 
@@ -114,26 +120,12 @@ check asks for, and moves any logic that legalization leaves in the corridor jus
    tns max -0.933
    Design area 1849319 um^2 57% utilization.
 
-The placed design holds 56,112 instances: 13 macros, 45,867 logic and tie cells, 6,532 buffers from port buffering
-and repair, and 3,700 spare cells in 185 clusters. ``scripts/check_floorplan.py``, ``scripts/check_spares.py`` and
-``signoff run --early`` passed on it. The floorplan check was seen to fail on a copy of place-1e with the
+place-1g follows from the clock-tree runs in ``cts-1.rst``: the banks' rounding stage now takes two cycles, and
+legalization keeps the registers at the SRAM pins where the floorplan put them. Its placed design holds 55,454
+instances: 13 macros, 46,044 logic and tie cells, 5,697 buffers from port buffering and repair, and 3,700 spare
+cells in 185 clusters (place-1f: 56,112, 45,867, 6,532 and 3,700). ``scripts/check_floorplan.py``,
+``scripts/check_spares.py`` and ``signoff run --early`` passed on both. The floorplan check was seen to fail on a copy of place-1e with the
 coefficient SRAM moved 5 um and a register moved into the corridor (three failures). The spare check was seen to
 fail on copies with a cluster removed, a gate removed and a flop's reset untied.
 
-A first clock-tree trial (cts-1, ``flow/cts.tcl`` on the place-1f netlist before port buffering) built the trees
-and repaired setup to -0.066 ns, but hold repair found 1,227 failing endpoints, the worst -1.145 ns at a delay
-line's ``A_DIN``, and inserted 1,913 buffers, which detailed placement could not legalize (DPL-0036). A probe of
-the same tree (build/ctsx, not committed) showed the cause at the SRAMs: the macro's clock pin arrives 3.12 ns into
-the tree against 2.40 ns at the register that drives its input, and the macro asks for 0.92 ns of hold.
-
-.. code-block:: text
-
-   0.019    2.399 ^ u_measure_path.ingest.write_data[65]_reg/CLK (sg13g2_sdfrbpq_1)
-   0.003    3.120 ^ u_measure_path.line[2].delay_line.memory.macro/A_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
-   0.924    4.095   library hold time
-  -1.145   slack (VIOLATED)
-
-The pass-through register's hold misses in cts-1 came from the flow, which had read its constraints before the tree
-existed, so the port delays had no reference pin. Read in a session that starts with the tree built, the same path
-has +0.42 ns. Both fixes are open: the SRAM clock pins need an earlier tap of the tree, and the repair after the
-tree must start from a fresh reading of the constraints. Routing and the fast corner were not run in this series.
+The clock-tree trials are recorded in ``cts-1.rst``.
