@@ -107,7 +107,7 @@ setup uncertainty and scan flops in, before the clock tree. DRC has not been run
      - not run
      - not recorded
    * - place-1g
-     - this row's commit
+     - e44c305
      - detailed placement
      - -0.092
      - -0.092
@@ -116,7 +116,7 @@ setup uncertainty and scan flops in, before the clock tree. DRC has not been run
      - not run
      - 1,853,240 design (56%)
    * - cts-1c
-     - this row's commit
+     - e44c305
      - clock tree and repair, placement parasitics
      - -0.125
      - -0.125

@@ -4,7 +4,7 @@ place-1: first placements on the designed floorplan
 Seven runs took the whole design, LANES = 3, from synthesis through global and detailed placement with the flow in
 ``flow/`` (OpenROAD 26Q2, 8 threads, slow 1.08 V 125 C Liberty, 5% derates, 0.25 ns setup uncertainty, scan flops
 in, placement parasitics). Each run changed what the previous one showed to be the cause of its worst paths or
-failures. Run place-1e ran from commit 92438c8, place-1f from 1069c95 and place-1g from the commit that adds its row. The others ran from
+failures. Run place-1e ran from commit 92438c8, place-1f from 1069c95 and place-1g from e44c305. The others ran from
 the working tree between the commits named below.
 
 .. list-table::

@@ -8,7 +8,7 @@ Placement of run place-1g: delay lines in the south-west, banks in the north-wes
 
 ## State
 
-The design is placed on its floorplan and meets the placement timing target. It is not routed and not signed off. Figures come from run place-1g, made from the commit that last changed this README, unless a row says otherwise.
+The design is placed on its floorplan and meets the placement timing target. It is not routed and not signed off. Figures come from runs place-1g and cts-1c, both made from commit e44c305, unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
