@@ -124,7 +124,16 @@ setup uncertainty and scan flops in, before the clock tree. DRC has not been run
      - not run
      - not run
      - 1,945,163 design (59%)
+   * - route-1
+     - e44c305
+     - global route failed with congestion
+     - not timed
+     - not timed
+     - not timed
+     - 4,851 edges, 5,986 total
+     - not run
+     - not recorded
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees), ``mutants-1.rst`` (mutant
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees and route-1), ``mutants-1.rst`` (mutant
 survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched.

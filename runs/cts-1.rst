@@ -74,3 +74,21 @@ and a delay line's ``B_CLK`` at 0.73 ns, which is the intended early SRAM clock.
 about 2.4 to 3.8 ns has not been reduced, and the spread of the port registers' arrivals, which sign-off holds to
 300 ps of the mean, has not been measured. One capacitance miss remains (``tx_out[255]_reg/Q``, 0.38 pF on a
 0.30 pF limit). Routing follows in ``route-1``.
+
+route-1: global routing of cts-1c
+---------------------------------
+
+``make route`` on the cts-1c database stopped in global routing after about 30 minutes (the same layer adjustments
+as groute-1e: Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15):
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its congestion report lists 4,851 overflowed edges, 5,986 in total overflow, all of them in the macro region: 3,447
+in the bank stacks (2,654 vertical) and 2,539 in the delay-line column (1,677 vertical). groute-1e, before the bank
+inputs were registered and before the clock tree, port buffers and hold buffers, had 354. The channels between
+facing macros now hold the read and input registers of two macros, the banks' input and read muxes and the hold
+buffers, and their signals can leave only along the channel, since no vertical layer crosses a macro. Wider bank
+channels, fewer cells in them and a second look at the layer adjustments are the next trials. Detailed routing,
+antenna repair, fill and the stream were not reached.

@@ -27,7 +27,7 @@ The design is placed on its floorplan and meets the placement timing target. It 
 
 What is closed: the specification, interface specification and reference model; the RTL at LANES = 3; the self-checking bench (eight runs, passing, and the workload and lanes runs at three and five lanes); constraints for `func` and `shift` (early sign-off passes); synthesis, floorplan, macro and pin placement, power grid, spare clusters, scan stitching and placement, all from `make`. `make cts` builds the clock trees and repairs setup and hold after them.
 
-What is open: routing of the clock-tree database (the SRAM clocks are fed ahead of the register tree, see `runs/cts-1.rst`), the registers' 2.4 to 3.8 ns of insertion delay and the spread of the port registers' clock arrivals, detailed routing, fill and GDS; the whole sign-off run (slack with extracted parasitics, hold, the fast corner, IR drop, DRC, LVS, equivalence); lockup latches and the register-domain chain tail; the scan shift simulation; coverage; the trial of the late changes; the hand-off views. The mutant bars are met, by one mutant over all modules, and the draw changes with the RTL (`runs/mutants-1.rst`). The locked cell limit (64,000) is twice the statement of work's 32,000 and is listed in `signoff/pending`.
+What is open: routing. Global routing of the clock-tree database stopped with 4,851 overflowed edges, all in the channels between the SRAMs (run route-1 in `runs/cts-1.rst`). Also open: the registers' 2.4 to 3.8 ns of insertion delay and the spread of the port registers' clock arrivals; detailed routing, fill and GDS; the whole sign-off run (slack with extracted parasitics, hold, the fast corner, IR drop, DRC, LVS, equivalence); lockup latches and the register-domain chain tail; the scan shift simulation; coverage; the trial of the late changes; the hand-off views. The mutant bars are met, by one mutant over all modules, and the draw changes with the RTL (`runs/mutants-1.rst`). The locked cell limit (64,000) is twice the statement of work's 32,000 and is listed in `signoff/pending`.
 
 ## Test command
 
