@@ -133,7 +133,16 @@ setup uncertainty and scan flops in, before the clock tree. DRC has not been run
      - 4,851 edges, 5,986 total
      - not run
      - not recorded
+   * - groute-2
+     - e44c305 with lower Metal2 and Metal3 reserves
+     - global route, congestion allowed
+     - -4.781
+     - not recorded
+     - -0.722
+     - 2,245 total
+     - not run
+     - not recorded
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees and route-1), ``mutants-1.rst`` (mutant
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``mutants-1.rst`` (mutant
 survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched.

@@ -92,3 +92,21 @@ facing macros now hold the read and input registers of two macros, the banks' in
 buffers, and their signals can leave only along the channel, since no vertical layer crosses a macro. Wider bank
 channels, fewer cells in them and a second look at the layer adjustments are the next trials. Detailed routing,
 antenna repair, fill and the stream were not reached.
+
+A second global route of the same database (groute-2, a scratch script under build/, not committed) lowered the
+reserve on the two layers that carry the cells' pin access, to 0.4 on Metal2 and 0.3 on Metal3, because most of
+route-1's overflow was vertical in the channels. It finished with congestion allowed:
+
+.. code-block:: text
+
+   Metal2          354490        178769           50.43%             0 /  2 / 472
+   Metal3          501010        174266           34.78%             2 /  1 / 154
+   Metal4          486950        136481           28.03%             0 /  2 / 1262
+   Metal5          632054         72822           11.52%             3 /  0 / 326
+   Total          2256194        593845           26.32%             8 /  5 / 2245
+   worst slack max -4.781
+   worst slack min -0.722
+
+The overflow fell to 2,245 but moved to Metal4, and slack with global-route parasitics was -4.78 ns for setup and
+-0.72 ns for hold, so the channels themselves need more room or fewer cells before detailed routing is worth
+starting. Its paths were not read in detail.
