@@ -11,9 +11,9 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants lane-counts synth floorplan global-place place clock-tree cts groute route final gds early floorplan-check spares-check picture clean
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route final gds handoff feed-points early floorplan-check spares-check picture clean
 
-ci: model-test cases bench mutants lane-counts place early floorplan-check spares-check
+ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check
 
 # model and generated inputs
 model-test:
@@ -30,10 +30,17 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j 8 --only mutants --out build/signoff/ci-mutants
 
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/ci-coverage
+
 # the schedule at three and five lanes, outside sign-off
 lane-counts:
 	scripts/lane_count_sim.sh 3 workload lanes
 	scripts/lane_count_sim.sh 5 workload lanes
+
+# no control output unknown after reset, four-state under Icarus
+xcheck:
+	$(PYTHON) scripts/xcheck.py
 
 # flow stages, each redone only when the content of its inputs changes
 synth:
@@ -67,12 +74,12 @@ cts: clock-tree
 
 groute: cts
 	$(STAGE) groute --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/cts.odb $(SETUP) flow/groute.tcl $(SDC) \
+	  --inputs $(BUILD)/cts.odb $(SETUP) flow/groute.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/groute.odb -- $(OPENROAD) flow/groute.tcl
 
-route: cts
+route: groute
 	$(STAGE) route --build $(BUILD) \
-	  --inputs $(BUILD)/cts.odb $(SETUP) flow/route.tcl flow/reports.tcl $(SDC) \
+	  --inputs $(BUILD)/groute.odb $(SETUP) flow/route.tcl \
 	  --outputs $(BUILD)/route.odb -- $(OPENROAD) flow/route.tcl
 
 final: route
@@ -95,6 +102,26 @@ gds: final
 	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_IN)" \
 	  -rd seal_file="" -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
+
+# Hand-off views, one session a corner. The slow session also writes the
+# abstract, the netlist and the constraints.
+HANDOFF := $(BUILD)/handoff
+
+handoff: final
+	$(STAGE) handoff_slow --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/final.odb $(SETUP) flow/handoff.tcl $(SDC) \
+	  --outputs $(HANDOFF)/iqc_engine.lef $(HANDOFF)/iqc_engine.v $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
+	    $(HANDOFF)/iqc_engine_slow.lib $(HANDOFF)/iqc_engine_slow.spef -- \
+	  env HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl
+	$(STAGE) handoff_fast --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/final.odb $(SETUP) flow/handoff.tcl $(SDC) \
+	  --outputs $(HANDOFF)/iqc_engine_fast.lib $(HANDOFF)/iqc_engine_fast.spef -- \
+	  env HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl
+
+# feed points for static IR drop, generated from the grid and committed
+feed-points: floorplan
+	$(PYTHON) scripts/feed_points.py $(BUILD)/floorplan.odb signoff/$(DESIGN).power.toml
+	git diff --exit-code -- signoff/$(DESIGN).power.toml
 
 # checks on the placed design
 early: place

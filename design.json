@@ -70,7 +70,8 @@
       "+test=resets",
       "+test=capture",
       "+test=passthrough",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=stalls"
     ],
     "timescale": "1ns/1ps"
   },

@@ -484,10 +484,14 @@ so that its pins face up. The clearances are these:
      - Gap
      - Halo on each macro
      - Rows left
-   * - facing pin edges of a pair
+   * - facing pin edges of a delay-line pair
      - 80 um
      - 10 um
      - 60 um (15 rows)
+   * - facing pin edges of a bank pair
+     - 130 um
+     - 10 um
+     - 110 um (29 rows)
    * - back edges of two macros back to back
      - 40 um
      - 10 um
@@ -512,6 +516,15 @@ clusters reach the far edges of the end macros. The rows in a back-to-back
 gap carry spare clusters and fill, because a gap without rows would leave core points there more than 100 um from a
 spare cluster along the full 685 um length of a delay-line macro.
 
+No vertical signal layer crosses a macro, so every net of a channel leaves it along the channel, on Metal3 and
+Metal5. A bank channel carries the buses of four banks past the second column, about 300 register nets plus their
+clock, reset and scan nets, and a delay-line channel those of two delay lines, about 200. With 0.42 um tracks a
+channel of height h has h / 0.42 tracks on each horizontal layer, 310 for a bank channel. The channels, the
+back-to-back gaps and the edge bands are therefore hard placement blockages during global placement, so that they
+hold only the registers at the pins, the tie cells of the SRAMs' unused inputs, spare clusters, and the buffers that
+repair and the clock tree add later. The blockages turn soft after global placement, and the tie cells are made after
+it, one beside each tied pin. Run route-1 shows the channels full of other logic without these blockages.
+
 The four delay lines stand in a column in the south-west corner, 32.68 um above the core's south edge, in two
 facing pairs with a back-to-back gap between the pairs. The column is
 
@@ -528,12 +541,12 @@ two facing pairs, so each column is
 
 .. math::
 
-   4 \times 118.78 + 2 \times 80 + 40 = 675.12\ \mu m
+   4 \times 118.78 + 2 \times 130 + 40 = 775.12\ \mu m
 
 high. The band between the two stacks holds the fit unit and the coefficient SRAM, with the coefficient-link pins on
 the west edge beside it. With 40 um halos above the delay-line column and below the bank stack and the two edge
-bands, the band is H - 1,899.56 um high. It must hold the 118.78 um of the coefficient SRAM, so the core must be at
-least 2,018.34 um high, which the 52% outline reaches when A_std is at least 385,600 um². The sequencer, the register file and the
+bands, the band is H - 1,999.56 um high. It must hold the 118.78 um of the coefficient SRAM, so the core must be at
+least 2,118.34 um high, which the 52% outline reaches when A_std is at least 529,000 um². The sequencer, the register file and the
 register port sit in the north-east beside their east pins.
 
 Pass-through corridor

@@ -55,6 +55,24 @@ foreach group {line bank coef} pattern {*delay_line* *measure_banks* *coef_store
   $buffer setPlacementStatus PLACED
   puts "cts: sram_clock_$group drives [llength $pins] pins"
 }
+
+# The clock port drives the tree's root and the three SRAM buffers, which lie
+# up to 2 mm apart. A buffer at the pin takes that net from the port's driver.
+set port_net [odb::dbNet_create $block clk_port]
+$port_net setSigType CLOCK
+set port_buffer [odb::dbInst_create $block $buffer_master clock_port_buffer]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $port_net
+}
+[$port_buffer findITerm A] connect $clock_net
+[$port_buffer findITerm X] connect $port_net
+foreach bpin [[$block findBTerm clk] getBPins] {
+  set pin_box [$bpin getBBox]
+}
+$port_buffer setLocation [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]
+$port_buffer setPlacementStatus PLACED
+
 global_connect
 legalize -max_displacement {300 100}
 check_placement -verbose

@@ -7,12 +7,9 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# one tie cell for each load, the kept rounding tie left alone
-set_dont_touch [get_cells u_fit_unit.u_round_tie.u_tie]
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-
 # timing-driven global placement at the slow corner
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-global_placement -timing_driven -routability_driven -density 0.6
+# Metal1 carries the rails and the cells' pins, and its 8.5 ohm/um is over
+# three times Metal2's, so signals start on Metal2 and clocks on Metal3.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+global_placement -timing_driven -routability_driven -density 0.68
 save_stage global_place

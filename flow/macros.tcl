@@ -21,8 +21,11 @@ proc macros_of {master_name} {
 }
 
 # Facing pairs share a channel of rows for their port registers, so the pin
-# edges keep only a narrow halo and the pins of the lower macro face up.
-set pair_gap 80.0
+# edges keep only a narrow halo and the pins of the lower macro face up. A bank
+# channel carries the buses of four banks out past the second column, which
+# takes about 340 tracks, so it is wider than a delay-line channel.
+set line_gap 80.0
+set bank_gap 130.0
 set pair_spacing 40.0
 set pin_halo 10.0
 set edge_halo 40.0
@@ -32,8 +35,8 @@ set edge_halo 40.0
 # macros.
 set edge_rows [expr {$pin_halo + 6 * $row_height}]
 
-proc place_pair_stack {insts x bottom} {
-  global pair_gap pair_spacing dbu
+proc place_pair_stack {insts x bottom pair_gap} {
+  global pair_spacing dbu
   set y $bottom
   foreach {lower upper} $insts {
     set height [expr {[[$lower getMaster] getHeight] / double($dbu)}]
@@ -45,8 +48,8 @@ proc place_pair_stack {insts x bottom} {
   return [expr {$y - $pair_spacing}]
 }
 
-proc stack_height {insts} {
-  global pair_gap pair_spacing dbu
+proc stack_height {insts pair_gap} {
+  global pair_spacing dbu
   set height 0.0
   foreach inst $insts {
     set height [expr {$height + [[$inst getMaster] getHeight] / double($dbu)}]
@@ -57,14 +60,14 @@ proc stack_height {insts} {
 
 # delay lines on the west edge from the south corner, chains 0 and 1 in the lower pair
 set delay_lines [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
-set delay_top [place_pair_stack $delay_lines $core_left [expr {$core_bottom + $edge_rows}]]
+set delay_top [place_pair_stack $delay_lines $core_left [expr {$core_bottom + $edge_rows}] $line_gap]
 
 # banks along the north edge, tone and mirror of one chain facing each other
 set banks [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
-set bank_bottom [expr {$core_top - $edge_rows - [stack_height [lrange $banks 0 3]]}]
-place_pair_stack [lrange $banks 0 3] $core_left $bank_bottom
-place_pair_stack [lrange $banks 4 7] [expr {$core_left + $bank_width + $edge_halo}] $bank_bottom
+set bank_bottom [expr {$core_top - $edge_rows - [stack_height [lrange $banks 0 3] $bank_gap]}]
+place_pair_stack [lrange $banks 0 3] $core_left $bank_bottom $bank_gap
+place_pair_stack [lrange $banks 4 7] [expr {$core_left + $bank_width + $edge_halo}] $bank_bottom $bank_gap
 
 # coefficient store in the band between, pins up towards the fit unit
 set coefficients [lindex [macros_of RM_IHPSG13_1P_256x16_c2_bm_bist] 0]
@@ -119,6 +122,33 @@ foreach inst [concat $delay_lines $banks [list $coefficients]] {
   }
   blockage [expr {$x1 - $edge_halo}] [expr {$y1 - $south}] [expr {$x2 + $edge_halo}] [expr {$y2 + $north}]
   $inst setPlacementStatus FIRM
+}
+
+# The rows between stacked macros are dead ends for routing, since no signal
+# layer crosses a macro upright. Global placement keeps its logic out of them,
+# so that they hold only the port registers, spares and later buffers.
+set macro_list [concat $delay_lines $banks [list $coefficients]]
+foreach lower $macro_list {
+  set low [$lower getBBox]
+  foreach upper $macro_list {
+    set high [$upper getBBox]
+    set gap [expr {([$high yMin] - [$low yMax]) / double($dbu)}]
+    if {$gap <= 0 || $gap > $bank_gap || [$high xMax] <= [$low xMin] || [$high xMin] >= [$low xMax]} {
+      continue
+    }
+    set left [expr {min([$low xMin], [$high xMin]) / double($dbu) - $edge_halo}]
+    set right [expr {max([$low xMax], [$high xMax]) / double($dbu) + $edge_halo}]
+    blockage $left [expr {[$low yMax] / double($dbu) + $pin_halo}] $right [expr {[$high yMin] / double($dbu) - $pin_halo}]
+  }
+  set box [$lower getBBox]
+  set left [expr {[$box xMin] / double($dbu) - $edge_halo}]
+  set right [expr {[$box xMax] / double($dbu) + $edge_halo}]
+  if {[$box yMin] / double($dbu) - $core_bottom <= $edge_rows + 0.01} {
+    blockage $left $core_bottom $right [expr {[$box yMin] / double($dbu) - $pin_halo}]
+  }
+  if {$core_top - [$box yMax] / double($dbu) <= $edge_rows + 0.01} {
+    blockage $left [expr {[$box yMax] / double($dbu) + $pin_halo}] $right $core_top
+  }
 }
 
 # Pass-through corridor on the east edge. Its register stands at half height,

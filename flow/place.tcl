@@ -17,8 +17,10 @@ set_max_delay 7.138 -through $round_gate
 # only the bus, its repeaters and the spares.
 proc clear_corridor {} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
   foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMax] == [$core xMax] && [$box yMax] - [$box yMin] == [$core dy]} {
       set corridor $blockage
     }
   }
@@ -67,6 +69,34 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# The rows between stacked macros were kept free of logic in global placement.
+# From here on they take repair buffers, clock buffers and spares.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set halo 0
+  foreach inst [$block getInsts] {
+    set macro [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$macro xMin] < [$box xMax] && [$box xMin] < [$macro xMax]
+        && [$macro yMin] < [$box yMax] && [$box yMin] < [$macro yMax]} {
+      set halo 1
+      break
+    }
+  }
+  if {!$halo} {
+    $blockage setSoft
+  }
+}
+
+# One tie cell for each load, the kept rounding tie left alone. This follows
+# global placement, because the SRAMs' tied pins face rows that global
+# placement kept empty.
+set_dont_touch [get_cells u_fit_unit.u_round_tie.u_tie]
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # spare clusters, before the chains so that their flops are stitched in
 source $root/flow/spares.tcl
@@ -151,7 +181,8 @@ foreach inst [$block getInsts] {
     $inst swapMaster $spare_master
   }
 }
-legalize -max_displacement {100 20}
+# A buffer that repair puts over a delay line can be 120 um from the nearest row.
+legalize -max_displacement {300 150}
 clear_corridor
 check_placement -verbose
 

@@ -39,6 +39,10 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
   set_input_delay -clock clk 4.0 [get_ports {scan_en scan_mode}]
+
+  # Both are constants in every signed-off mode and change only between test
+  # phases, many tester cycles apart, so their hold is not repaired.
+  set_false_path -hold -from [get_ports {scan_en scan_mode}]
   source $platform/setRC.tcl
 }
 

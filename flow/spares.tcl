@@ -158,7 +158,7 @@ proc make_cluster {name i left} {
       set x [expr {$x + [$master getWidth]}]
       dict set cells $kind $inst
       if {[string match tie* $kind]} {
-        set net [odb::dbNet_create $block ${name}_$kind]
+        set net [odb::dbNet_create $block ${name}_${kind}_net]
         [$inst findITerm [expr {$kind eq "tiehi_0" ? "L_HI" : "L_LO"}]] connect $net
         dict set ties $kind $net
       }

@@ -326,7 +326,7 @@ module fit_unit (
         end else if (shift_left != 5'd0) begin
           issue.base = BASE_SHIFT_DOWN_ONE;
         end else begin
-          issue.capture = half ? CAPTURE_RI : CAPTURE_RR;
+          issue.capture = capture_t'(half ? CAPTURE_RI : CAPTURE_RR);
         end
       end
       RESIDUAL: begin
@@ -347,7 +347,7 @@ module fit_unit (
       CORRELATION: begin
         // entries 0 to 7 hold UIM, entries 8 to 15 hold -URE
         issue.valid = 1'b1;
-        issue.ring = count[0] ? RING_TAIL : RING_HEAD;
+        issue.ring = ring_t'(count[0] ? RING_TAIL : RING_HEAD);
         issue.fresh = !count[0] && (point == 6'd0);
         issue.subtract = count[0] || count[4];
         b_next = count[0] ? 18'(sine) : 18'(cosine);

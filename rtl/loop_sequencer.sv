@@ -281,7 +281,7 @@ module loop_sequencer (
 
         SEND: begin
           if (send_done) begin
-            state <= active_fit ? FINISH : OFFER;
+            state <= state_t'(active_fit ? FINISH : OFFER);
           end
         end
 

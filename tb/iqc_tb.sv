@@ -721,6 +721,7 @@ module iqc_tb;
 
   // register master
   bit reg_lock = 1'b0;
+  longint ack_edge = -1;
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] result);
     longint begun;
@@ -744,6 +745,7 @@ module iqc_tb;
         break;
       end
     end
+    ack_edge = cycle;
     result = reg_rdata;
     #(DRIVE_NS);
     reg_req = 1'b0;
@@ -1608,6 +1610,129 @@ module iqc_tb;
     $display("capture: %0d slot results checked during capture reads", slots_checked);
   endtask
 
+  // register accesses that wait for a memory
+  task automatic run_stalls();
+    logic [31:0] data;
+    logic [31:0] marker[$];
+    int where[$];
+    int reads;
+    int words;
+    int chain;
+    start_up();
+
+    // bank reads of chain 0 while a FIT on chain 0 fetches from the same banks
+    $display("stalls: bank reads during a FIT");
+    for (int i = 0; i < 16; i++) begin
+      where.push_back((i % 2) * 256 + 16 * i + int'($urandom % 16));
+      marker.push_back($urandom);
+      reg_write_word(BANK_WINDOW + 12'(where[i]), marker[i]);
+    end
+    reg_write_word(START, 32'h0000_0010);
+    reads = 0;
+    do begin
+      for (int i = 0; i < 16; i++) begin
+        reg_read_word(BANK_WINDOW + 12'(where[i]), data);
+        reads++;
+        if (data !== marker[i])
+          fail($sformatf("bank word %03h read during a FIT is %08h, expected %08h", where[i], data, marker[i]));
+      end
+      reg_read_word(STATUS, data);
+    end while (!data[0] && reads < 4000);
+    if (!data[0])
+      fail("FIT on chain 0 not done after the bank reads");
+    reg_write_word(STATUS, 32'hf);
+    $display("stalls: %0d bank reads during the FIT", reads);
+
+    // a store read raised at the release of a core reset waits for the clear and returns 0
+    $display("stalls: store read during the clear");
+    reg_write_word(STORE_WINDOW + 12'(64 + 3), 32'h0000_2345);
+    reg_expect(STORE_WINDOW + 12'(64 + 3), 32'h0000_2345, "store word before a core reset");
+    core_reset(20);
+    reg_read_word(STORE_WINDOW + 12'(64 + 3), data);
+    if (data !== 32'h0)
+      fail($sformatf("store read raised at the release of a core reset returned %08h, expected 0", data));
+    if (ack_edge - first_sample_edge < 256)
+      fail($sformatf("store read acknowledged %0d cycles after the core reset ended, inside the 256-cycle clear",
+                     ack_edge - first_sample_edge));
+    reg_read_word(STATUS, data);
+    if (data[16])
+      fail("STATUS.CLEARING still set after a store read that waited for the clear");
+
+    // register reset while a store read waits for the clear, then an access in the first register cycle after it
+    $display("stalls: register reset during a stalled store read");
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] value;
+      value = 32'h5e1f_0000 + 32'(round);
+      core_reset(20);
+      @(posedge reg_clk);
+      #(DRIVE_NS);
+      reg_lock = 1'b1;
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = STORE_WINDOW + 12'(64 + round);
+      repeat (8 + 12 * round) @(posedge reg_clk);
+      #(DRIVE_NS);
+      if (reg_ack)
+        fail("store read acknowledged while the clear runs");
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (3) @(posedge reg_clk);
+      #(DRIVE_NS);
+      reg_rst_n = 1'b1;
+      reg_lock = 1'b0;
+      if (round % 2 == 0) begin
+        reg_write_word(LEVEL, value);
+        reg_expect(LEVEL, value, "LEVEL written in the first cycle after a register reset during a stalled read");
+      end else begin
+        reg_expect(ID, 32'h4951_4301, "ID read in the first cycle after a register reset during a stalled read");
+      end
+      reg_expect(STORE_WINDOW + 12'(64 + round), 32'h0, "store word after the clear");
+    end
+
+    // bank reads of a slot's words from before its result writes until after them
+    $display("stalls: bank reads around the result writes of slots");
+    chain = 2;
+    reg_write_word(ITER_LIMIT, 32'd1);
+    for (int a = 0; a < 12 * LANES; a++) begin
+      reg_write_word(BANK_WINDOW + 12'(2 * chain * 256 + a), 32'h7a00_0000 + 32'(a));
+      reg_write_word(BANK_WINDOW + 12'((2 * chain + 1) * 256 + a), 32'h3b00_0000 + 32'(a));
+    end
+    words = tone_log_edge.size();
+    reg_write_word(START, 32'(1 << chain));
+    for (int slot = 0; slot < 12; slot++) begin
+      int address;
+      int mirror;
+      bit fresh;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] seen[$];
+      address = slot * LANES + slot % LANES;
+      mirror = slot % 2;
+      old_value = (mirror == 1 ? 32'h3b00_0000 : 32'h7a00_0000) + 32'(address);
+      while (tone_log_edge.size() <= words + slot)
+        @(posedge clk);
+      while (cycle < tone_log_edge[words + slot] + SLOT_CYCLES - 4 + slot)
+        @(posedge clk);
+      while (cycle < tone_log_edge[words + slot] + SLOT_CYCLES + 60) begin
+        reg_read_word(BANK_WINDOW + 12'((2 * chain + mirror) * 256 + address), data);
+        seen.push_back(data);
+      end
+      new_value = mirror == 1 ? expected_mirror[chain][address] : expected_tone[chain][address];
+      fresh = 1'b0;
+      foreach (seen[i]) begin
+        if (seen[i] === new_value)
+          fresh = 1'b1;
+        else if (seen[i] !== old_value || fresh)
+          fail($sformatf("read %0d of bank word %0d of slot %0d is %08h, expected %08h or then %08h", i, address, slot,
+                         seen[i], old_value, new_value));
+      end
+      if (!fresh)
+        fail($sformatf("bank word %0d never returned the result of slot %0d", address, slot));
+    end
+    core_reset(10);
+    wait_store_clear();
+  endtask
+
   // watchdog and dispatch
   initial begin
     real limit_us;
@@ -1638,6 +1763,7 @@ module iqc_tb;
       "capture": begin void'($urandom(16)); run_capture(); end
       "regmap": begin void'($urandom(17)); run_regmap(); end
       "passthrough": begin void'($urandom(19)); run_passthrough(); end
+      "stalls": begin void'($urandom(20)); run_stalls(); end
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
