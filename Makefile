@@ -13,7 +13,7 @@ SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoi
 
 .PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route final gds handoff feed-points early floorplan-check spares-check picture clean
 
-ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check
+ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check feed-points
 
 # model and generated inputs
 model-test:

@@ -63,10 +63,35 @@ straps and the Metal1 rails. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` connec
 inside the block. TopMetal2 belongs to the chip, which must run horizontal TopMetal2 straps of both supplies across
 the block and connect them to the TopMetal1 straps where they cross.
 
-The block's static IR-drop analysis assumes these feed points at a TopMetal2 strap pitch of 140 um, with ideal
-sources at the feed points. Within the block the drop is held to the limit of 2.5% on each rail. That limit is the
-block's share of the supply budget. The chip's own drop up to the feed points adds to it and must be budgeted at the
-chip level. A coarser TopMetal2 pitch than 140 um invalidates the block's analysis.
+The block's static IR-drop analysis assumes TopMetal2 straps at a pitch of 140 um for each supply, with the ``VSS``
+straps half a pitch above the ``VDD`` straps. The first ``VDD`` strap lies half a pitch above the core's lower edge,
+which is at y = 15.12 um in block coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - TopMetal2 strap centres (block coordinates)
+     - Straps
+     - TopMetal1 straps
+     - Feed points
+   * - ``VDD``
+     - y = 85.12 + 140k um
+     - 16
+     - 19, x = 59.76 + 75.6k um
+     - 304
+   * - ``VSS``
+     - y = 155.12 + 140k um
+     - 15
+     - 20, x = 35.36 + 75.6k um
+     - 300
+
+A feed point is an ideal source at each crossing of a TopMetal1 strap with a TopMetal2 strap of the same supply, on
+the centre line of the TopMetal1 strap. The points are generated from the block's grid into the sign-off
+configuration by ``scripts/feed_points.py``. Within the block the drop is held to the limit of 2.5% on each rail.
+That limit is the block's share of the supply budget. The chip's own drop up to the feed points adds to it and must
+be budgeted at the chip level. A coarser TopMetal2 pitch than 140 um invalidates the block's analysis, and other
+strap positions need it repeated.
 
 Scan
 ----

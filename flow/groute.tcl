@@ -2,19 +2,53 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
+set_dont_use $dont_use
 set_propagated_clock [all_clocks]
+source $root/flow/reports.tcl
 
-# Metal2 and Metal3 carry the cells' pin access, so they keep more reserve
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $build/groute_congestion.rpt -allow_congestion -verbose
+# The SRAM channels are dead ends for routing, and the stock reserves of 0.65
+# on Metal2 and 0.5 on Metal3 overflowed there (route-1), so these are lower.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+global_route -congestion_report_file $build/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
-report_tns -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/groute_timing.rpt
+report_tns -digits 3
+
+# the rounding carry-in path, held a nanosecond short as in placement
+set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
+set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
+set_max_delay 7.138 -through $round_gate
+
+# repair with global-route parasitics, the routes kept where nothing changed
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.03
+legalize -max_displacement {300 150}
+global_route -end_incremental -congestion_report_file $build/groute_incremental.rpt
+
+unset_path_exceptions -through $round_gate
+unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
+
+# antenna diodes from the global route
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_round_path $build/groute_round_path.rpt
+report_read_nets $build/groute_read_nets.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -path_group clk -group_path_count 20 -endpoint_path_count 1 -format end > $build/groute_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 -format full_clock_expanded > $build/groute_timing.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $build/groute_hold.rpt
+report_design_area
 
 save_stage groute

@@ -1,4 +1,4 @@
-include = "signoff/iqc_engine.limits.toml"
+include = ["signoff/iqc_engine.limits.toml", "signoff/iqc_engine.power.toml"]
 design = "design.json"
 
 [files]
