@@ -11,9 +11,9 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route final gds handoff feed-points early floorplan-check spares-check picture clean
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route final gds handoff feed-points early floorplan-check spares-check scan-place signoff picture clean
 
-ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check feed-points
+ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
 
 # model and generated inputs
 model-test:
@@ -59,8 +59,8 @@ global-place: floorplan
 
 place: global-place
 	$(STAGE) place --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/global_place.odb $(SETUP) flow/place.tcl flow/spares.tcl flow/reports.tcl $(SDC) \
-	  --outputs $(BUILD)/place.odb -- $(OPENROAD) flow/place.tcl
+	  --inputs $(BUILD)/global_place.odb $(SETUP) flow/place.tcl flow/spares.tcl flow/scan.tcl flow/reports.tcl $(SDC) \
+	  --outputs $(BUILD)/place.odb $(BUILD)/place.v $(BUILD)/scan_chains.txt -- $(OPENROAD) flow/place.tcl
 
 clock-tree: place
 	$(STAGE) clock_tree --build $(BUILD) \
@@ -132,6 +132,16 @@ floorplan-check: place
 
 spares-check: place
 	$(PYTHON) scripts/check_spares.py $(BUILD)/place.odb
+
+scan-place: place
+	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/place.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_place
+
+# sign-off of the routed design: the project's own checks, then the command
+signoff: gds handoff xcheck
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/final.odb $(BUILD)/floorplan.odb
+	$(PYTHON) scripts/check_spares.py $(BUILD)/final.odb
+	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_final
+	signoff run $(CONFIG) -j 8 --out build/signoff/$(DESIGN)
 
 picture: place
 	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place_boxes.txt $(OPENROAD) flow/picture.tcl

@@ -53,7 +53,8 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
        of the 128 delay-line output nets exceed the 64 fF limit and slack at the register drops to 0.15 ns.
      - high
      - Facing pairs 80 um apart with 10 um halos on the pin edges, read registers at the pins, stack heights
-       derived again.
+       derived again. Bank pairs were later set 130 um apart, and every channel kept clear of other logic in global
+       placement, after global routing overflowed in the channels (run route-1).
      - ``flow/macros.tcl`` places every read register at its pin, and ``report_read_nets`` in the placement stage
        lists the load, length and slack of every SRAM output net (run place-1).
    * - R6
@@ -85,7 +86,7 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
        dropped over macros leave row points 119 um from one.
      - low
      - Clusters in the corridor rows, and grid nodes on a macro or halo moved to the nearest legal row.
-     - Spare script on the placed design, planned.
+     - ``scripts/check_spares.py`` on the placed design, in CI, and on the routed design in ``make signoff``.
    * - S1
      - The plan gives no compensator equation, and the natural y = x + h·conj(x) with real h cannot produce
        -j0.0175 on both sides of DC, which a quadrature phase error needs.
@@ -120,4 +121,4 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - low
      - Rows with spare clusters in the gaps between back-to-back macros. Every core point is measured, and only the
        centre bands of the two-port macros are listed as a miss.
-     - Spare script, planned.
+     - ``scripts/check_spares.py``, in CI (run place-1g and later).

@@ -24,21 +24,32 @@ set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
 set_max_delay 7.138 -through $round_gate
 
-# repair with global-route parasitics, the routes kept where nothing changed
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.03
-legalize -max_displacement {300 150}
-global_route -end_incremental -congestion_report_file $build/groute_incremental.rpt
+# Repair with global-route parasitics, the routes kept where nothing changed.
+# Nets out of the SRAM channels detour round the macros, which placement
+# estimates did not see.
+proc repair_routed {} {
+  global build
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+  repair_timing -hold -hold_margin 0.03
+  legalize -max_displacement {300 150}
+  global_route -end_incremental -congestion_report_file $build/groute_incremental.rpt
+}
+repair_routed
+
+# Antenna diodes from the global route. The diodes and the rerouted nets cost
+# up to a nanosecond on long read nets (groute-3), so timing is repaired once
+# more and the antennas checked again.
+repair_antennas -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+repair_routed
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
 
 unset_path_exceptions -through $round_gate
 unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
-
-# antenna diodes from the global route
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-
 estimate_parasitics -global_routing
 report_round_path $build/groute_round_path.rpt
 report_read_nets $build/groute_read_nets.rpt

@@ -34,7 +34,7 @@ proc clear_corridor {} {
       continue
     }
     set cell [$inst getBBox]
-    if {[$cell xMax] > $left && ![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+    if {[$cell xMax] > $left && ![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
       $inst setLocation [expr {$left - [$cell getDX]}] [$cell yMin]
       lappend moved $inst
     } else {
@@ -113,10 +113,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # scan chains stitched by location into the existing scan ports
-set_dft_config -max_chains 8 -clock_mixing clock_mix -scan_enable_name_pattern scan_en \
-  -scan_in_name_pattern {scan_in[{}]} -scan_out_name_pattern {scan_out[{}]}
-report_dft_plan
-execute_dft_plan
+source $root/flow/scan.tcl
 
 # ties left without a load by the stitching go
 foreach inst [$block getInsts] {
@@ -199,3 +196,4 @@ report_checks -path_delay max -path_group clk -group_path_count 3 -fields {fanou
 report_design_area
 
 save_stage place
+write_verilog $build/place.v

@@ -19,6 +19,7 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 legalize -max_displacement {500 300}
 check_placement -verbose
+global_connect
 
 unset_path_exceptions -through $round_gate
 unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]

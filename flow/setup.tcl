@@ -69,18 +69,22 @@ proc save_stage {name} {
   file rename -force $build/$name.odb.tmp $build/$name.odb
 }
 
-# Detailed placement around the fixed cells. Repair may have resized the scan
-# flops that stand fixed at the SRAM pins, in the corridor and in the spare
-# clusters, so they go back to their placed size first.
+# Detailed placement around the fixed cells. Repair may have upsized scan flops
+# that stand fixed at the SRAM pins, in the corridor or in the spare clusters,
+# and those are legalized with the rest and fixed again.
 proc legalize {args} {
-  set flop [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+  set resized {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "FIRM" && [string match sg13g2_sdfrbpq_* $master] && $master ne "sg13g2_sdfrbpq_1"} {
-      $inst swapMaster $flop
+      $inst setPlacementStatus PLACED
+      lappend resized $inst
     }
   }
   detailed_placement {*}$args
+  foreach inst $resized {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

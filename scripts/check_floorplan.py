@@ -17,10 +17,12 @@ UTILIZATION = 0.52
 ASPECT = 2.0 / 3.0
 PIN_HALO = 10.0
 EDGE_HALO = 40.0
-PAIR_GAP = 80.0
+PAIR_GAP = {"RM_IHPSG13_2P_512x32_c2_bm_bist": 80.0, "RM_IHPSG13_1P_256x32_c2_bm_bist": 130.0}
 CORRIDOR = (110.0, 250.0)  # width range of the pass-through corridor
 CHAINS = 8
 BALANCE = 0.10
+LOCKUP = "sg13g2_dllrq"
+SYNC_FIRST = "sync_meta"  # first stage of sync_2ff and reset_sync
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 WEST = ("clk", "rst_n", "rx_data", "coef_")
 EAST = ("reg_", "tone_", "scan_")
@@ -118,14 +120,14 @@ def check_macros(block, core):
     store = by_kind.get("RM_IHPSG13_1P_256x16_c2_bm_bist", [])
     expect(len(lines) == 4 and len(banks) == 8 and len(store) == 1, "macro counts by kind are not 4, 8 and 1")
 
-    # facing pairs: lower macro mirrored with its pins up, 80 um between the pin edges
+    # facing pairs: lower macro mirrored with its pins up, 80 um (delay lines) or 130 um (banks) between the pin edges
     for column in (lines, banks[:4], banks[4:]):
         lefts = {inst.getBBox().xMin() for inst in column}
         expect(len(lefts) == 1, f"{[inst.getName() for inst in column]} do not stand in one column")
         for lower, upper in zip(column[0::2], column[1::2]):
             expect(lower.getOrient() == "MX" and upper.getOrient() == "R0", f"{lower.getName()} and {upper.getName()} do not face each other")
             gap = microns(block, upper.getBBox().yMin() - lower.getBBox().yMax())
-            expect(abs(gap - PAIR_GAP) < 0.5, f"{lower.getName()} and {upper.getName()} are {gap:.2f} um apart")
+            expect(abs(gap - PAIR_GAP[lower.getMaster().getName()]) < 0.5, f"{lower.getName()} and {upper.getName()} are {gap:.2f} um apart")
     if lines:
         expect(abs(microns(block, lines[0].getBBox().xMin()) - core[0]) < 0.5, "delay lines are not on the west edge")
     if lines and banks and store:
@@ -245,19 +247,20 @@ def check_layers(block):
                 if layer is not None and not shape.isVia():
                     expect(layer.getName() != "TopMetal2", f"supply {net.getName()} has a TopMetal2 wire")
     place = (ROOT / "flow/global_place.tcl").read_text()
-    expect(re.search(r"set_routing_layers\s+-signal\s+Metal1-Metal5\b", place), "signal routing is not set to Metal1-Metal5")
+    expect(re.search(r"set_routing_layers\s+-signal\s+Metal[12]-Metal5\s+-clock\s+Metal[1-4]-Metal5\b", place),
+           "signal and clock routing do not end at Metal5")
     expect("TopMetal2" not in (ROOT / "flow/pdn.tcl").read_text(), "the grid uses TopMetal2")
 
 
 def buffered(net):
-    # the net and every net behind buffers that repair put on it
+    # the net and every net behind buffers and delay cells that repair put on it
     reached, waiting = [], [net]
     while waiting:
         item = waiting.pop()
         reached.append(item)
         for iterm in item.getITerms():
             inst = iterm.getInst()
-            if iterm.getMTerm().getName() == "A" and inst.getMaster().getName().startswith("sg13g2_buf"):
+            if iterm.getMTerm().getName() == "A" and inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate")):
                 output = next((other.getNet() for other in inst.getITerms() if other.getMTerm().getName() == "X"), None)
                 if output is not None:
                     waiting.append(output)
@@ -265,30 +268,68 @@ def buffered(net):
 
 
 def check_scan(block):
-    chains = []
+    def clock_port(net):
+        # back through clock buffers, inverters and clock gates to the port
+        seen = set()
+        while net is not None and not net.getBTerms() and net.getName() not in seen:
+            seen.add(net.getName())
+            driver = next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+            source = driver and (driver.findITerm("CLK") or driver.findITerm("A"))
+            net = source.getNet() if source else None
+        return net.getBTerms()[0].getName() if net is not None and net.getBTerms() else None
+
+    chains, lockups, chained, repeated = [], 0, set(), []
     for index in range(CHAINS):
         start = block.findBTerm(f"scan_in[{index}]")
         if not expect(start is not None and start.getNet() is not None, f"scan_in[{index}] is not connected"):
             continue
         net, length, last, seen = start.getNet(), 0, None, set()
+        domain, latched = "clk", False
         while net is not None and net.getName() not in seen:
             seen.add(net.getName())
             reached = buffered(net)
             if any(bterm.getName() == f"scan_out[{index}]" for item in reached for bterm in item.getBTerms()):
                 break
-            following = [iterm for item in reached for iterm in item.getITerms() if iterm.getMTerm().getName() == "SCD"]
+            loads = [iterm for item in reached for iterm in item.getITerms()]
+            latch = next((iterm.getInst() for iterm in loads if iterm.getMTerm().getName() == "D"
+                          and iterm.getInst().getMaster().getName().startswith(LOCKUP)), None)
+            if latch is not None:
+                # a lockup latch is passed from D to Q and is no bit of the chain
+                lockups += 1
+                gate = clock_port(latch.findITerm("GATE_N").getNet())
+                expect(gate == "clk", f"lockup latch {latch.getName()} is gated from {gate}, not clk")
+                latched = True
+                net = latch.findITerm("Q").getNet()
+                continue
+            following = [iterm for iterm in loads if iterm.getMTerm().getName() == "SCD"]
             if not following:
                 net = None
                 break
             flop = following[0].getInst()
+            clock = clock_port(flop.findITerm("CLK").getNet())
+            expect(clock in ("clk", "reg_clk"), f"{flop.getName()} is clocked from {clock}")
+            if clock == "reg_clk" and domain != "reg_clk":
+                expect(latched, f"chain {index} enters reg_clk at {flop.getName()} without a lockup latch")
+            if clock != "reg_clk" and domain == "reg_clk":
+                expect(False, f"chain {index} returns to {clock} at {flop.getName()}, so its reg_clk flops are not its tail")
+            if flop.getName() in chained:
+                repeated.append(flop.getName())
+            chained.add(flop.getName())
+            domain, latched = clock, False
             length, last = length + 1, flop.getName()
-            net = next((iterm.getNet() for iterm in flop.getITerms() if iterm.getMTerm().getName() == "Q"), None)
+            net = flop.findITerm("Q").getNet()
         if expect(net is not None, f"chain {index} does not reach scan_out[{index}]"):
             chains.append(length)
-            expect(last is None or "sync_meta" not in last, f"chain {index} ends on the synchroniser stage {last}")
-    scan_flops = sum(1 for inst in block.getInsts() if any(mterm.getName() == "SCD" for mterm in inst.getMaster().getMTerms()))
+            expect(last is None or SYNC_FIRST not in last, f"chain {index} ends on the synchroniser stage {last}")
+    expect(not repeated, f"{len(repeated)} flops are in two chains, first {repeated[:3]}")
+    scan_flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+    enable = block.findBTerm("scan_en")
+    enabled = {item.getName() for item in buffered(enable.getNet())} if enable is not None and enable.getNet() is not None else set()
+    loose = [inst.getName() for inst in scan_flops if inst.findITerm("SCE").getNet() is None or inst.findITerm("SCE").getNet().getName() not in enabled]
+    expect(not loose, f"{len(loose)} scan flops have SCE off the scan_en net, first {loose[:3]}")
+    print(f"lockup latches in the scan chains: {lockups}")
     if chains:
-        expect(sum(chains) == scan_flops, f"chains hold {sum(chains)} of {scan_flops} scan flops")
+        expect(sum(chains) == len(scan_flops), f"chains hold {sum(chains)} of {len(scan_flops)} scan flops")
         expect(max(chains) <= (1 + BALANCE) * min(chains), f"chain lengths {chains} are not within 10%")
     return chains
 

@@ -100,6 +100,17 @@ names = ["tone_data[21]"]
 reason = "with three lanes a slot has at most three tones, so the top bit of the tone count is always 0"
 
 # scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch ahead of the reg_clk flops at the tail of one scan chain, open while clk is low"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["shift"]
+reason = "in shift mode clk and reg_clk carry one tester clock in phase, and the lockup latch holds the last core bit while clk is high, so the reg_clk flops take it half a cycle later"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
