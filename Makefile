@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route final gds handoff feed-points early floorplan-check spares-check scan-place signoff picture clean
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place signoff picture clean
 
 ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
 
@@ -82,9 +82,15 @@ route: groute
 	  --inputs $(BUILD)/groute.odb $(SETUP) flow/route.tcl \
 	  --outputs $(BUILD)/route.odb -- $(OPENROAD) flow/route.tcl
 
-final: route
+# last setup and hold repair on extracted parasitics, rerouting the touched nets
+eco: route
+	$(STAGE) eco --build $(BUILD) \
+	  --inputs $(BUILD)/route.odb $(SETUP) flow/eco.tcl flow/reports.tcl $(SDC) \
+	  --outputs $(BUILD)/eco.odb -- $(OPENROAD) flow/eco.tcl
+
+final: eco
 	$(STAGE) final --build $(BUILD) \
-	  --inputs $(BUILD)/route.odb $(SETUP) flow/final.tcl \
+	  --inputs $(BUILD)/eco.odb $(SETUP) flow/final.tcl \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def -- $(OPENROAD) flow/final.tcl
 
 # The platform's layer file gets the LEF paths at run time, and the kit's cell

@@ -576,8 +576,9 @@ Clock tree
 ``clk`` enters on the west edge. The tree is built with a fanout of 8 and reaches the delay-line channels, the lanes,
 the fit band, the north-east control and the pass-through register rows in the corridor, with the units' clock gates
 in their branches. The SRAM clock pins are not leaves of that tree. They are fed from the clock port through three
-buffers of their own, one for the delay lines, one for the banks and one for the coefficient store, so each macro is
-clocked about 3 ns before the registers at its pins (run cts-1c). The macros need 0.92 ns of hold on their inputs
+buffers of their own, one for the delay lines, one for the banks and one for the coefficient store, each driving a
+buffer beside every macro of its group, so each macro is clocked about 3 ns before the registers at its pins (run
+cts-1c). A buffer at the clock pin drives the tree's root and those three buffers. The macros need 0.92 ns of hold on their inputs
 and up to 6.9 ns from clock to output, so both the input hold and the read path gain from the early clock, while the
 registered inputs keep their 3.9 ns of setup. ``reg_clk`` enters on the east edge and serves only the register-domain side of the register port. Port
 budgets count from the mean clock arrival at the port registers, so the insertion delay does not enter them, but the

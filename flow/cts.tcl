@@ -28,32 +28,56 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets
 
-# one buffer for the delay lines, one for the banks and one for the coefficient store
+# One buffer for the delay lines, one for the banks and one for the coefficient
+# store, each driving a buffer beside every macro of its group. One buffer for
+# eight banks gave 0.97 ns of slew at their clock pins, on a 0.38 ns limit.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set dbu [$block getDbUnitsPerMicron]
-foreach group {line bank coef} pattern {*delay_line* *measure_banks* *coef_store*} {
-  set pins {}
-  foreach iterm $sram_pins {
-    if {[string match $pattern [[$iterm getInst] getName]]} {
-      lappend pins $iterm
-    }
+
+proc place_at_centre {inst iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
   }
+  $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+foreach group {line bank coef} pattern {*delay_line* *measure_banks* *coef_store*} {
   set net [odb::dbNet_create $block sram_clock_$group]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$group]
   [$buffer findITerm A] connect $clock_net
   [$buffer findITerm X] connect $net
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    $iterm connect $net
-    set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  set inputs {}
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm $sram_pins {
+      if {[$iterm getInst] eq $inst} {
+        lappend pins $iterm
+      }
+    }
+    set leaf_net [odb::dbNet_create $block sram_clock_${group}_$macros]
+    $leaf_net setSigType CLOCK
+    set leaf [odb::dbInst_create $block $buffer_master sram_clock_buffer_${group}_$macros]
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $pins {
+      $iterm connect $leaf_net
+    }
+    place_at_centre $leaf $pins
+    lappend inputs [$leaf findITerm A]
+    incr macros
   }
-  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
-  puts "cts: sram_clock_$group drives [llength $pins] pins"
+  place_at_centre $buffer $inputs
+  puts "cts: sram_clock_$group drives $macros macro buffers"
 }
 
 # The clock port drives the tree's root and the three SRAM buffers, which lie
