@@ -22,8 +22,8 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - high
      - r = M·T/\|T\|² for every point, with one shared reciprocal.
      - ``test_ratio_independent_of_delay_and_start_phase``, ``test_conjugate_ratio_does_not_converge``,
-       ``test_loop_converges_with_frequency_dependent_imbalance``. Bench runs fit and workload with a nonzero
-       loopback delay and random start phases, planned.
+       ``test_loop_converges_with_frequency_dependent_imbalance``. Bench runs fit and workload, whose cases the
+       model makes with a nonzero loopback delay and random start phases (``tests/cases/generate.py``).
    * - R2
      - With three or five lanes, ceil(256/LANES) slots straddle gain states (slot 21 at three lanes holds gain 0 f63
        and gain 1 f0 and f1), and the last slot writes over the first words of the sweep.
