@@ -82,15 +82,16 @@ route: groute
 	  --inputs $(BUILD)/groute.odb $(SETUP) flow/route.tcl \
 	  --outputs $(BUILD)/route.odb -- $(OPENROAD) flow/route.tcl
 
-# last setup and hold repair on extracted parasitics, rerouting the touched nets
+# Last setup and hold repair on extracted parasitics, rerouting the touched
+# nets. Not yet in the chain: its detailed route stopped with DRT-1010 (route-2).
 eco: route
 	$(STAGE) eco --build $(BUILD) \
 	  --inputs $(BUILD)/route.odb $(SETUP) flow/eco.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/eco.odb -- $(OPENROAD) flow/eco.tcl
 
-final: eco
+final: route
 	$(STAGE) final --build $(BUILD) \
-	  --inputs $(BUILD)/eco.odb $(SETUP) flow/final.tcl \
+	  --inputs $(BUILD)/route.odb $(SETUP) flow/final.tcl \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def -- $(OPENROAD) flow/final.tcl
 
 # The platform's layer file gets the LEF paths at run time, and the kit's cell
@@ -101,11 +102,14 @@ LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13
 GDS_IN := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
+# the kit's SRAM streams hold these bit-cell frame cells empty
+SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 gds: final
 	sed 's|<lef-files></lef-files>|$(foreach lef,$(LEFS),<lef-files>$(lef)</lef-files>)|' \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(BUILD)/klayout.lyt
 	$(STAGE) gds --build $(BUILD) --inputs $(BUILD)/final.def $(BUILD)/klayout.lyt --outputs $(BUILD)/final.gds -- \
-	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_IN)" \
+	  env GDS_ALLOW_EMPTY='$(SRAM_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_IN)" \
 	  -rd seal_file="" -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 

@@ -94,7 +94,7 @@ global_route -end_incremental
 unset_path_exceptions -through $round_gate
 unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 20 -verbose 1
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_antennas -report_file $build/eco_antennas.rpt

@@ -151,6 +151,11 @@ foreach lower $macro_list {
   }
 }
 
+# No row under a macro or within its pin halo, so that no rail or rail via
+# stack lies over a macro or beside its pins (route-2). Rows are cut before any
+# cell is placed, since a row that holds one is not cut.
+cut_rows -halo_width_x $pin_halo -halo_width_y $pin_halo
+
 # Pass-through corridor on the east edge. Its register stands at half height,
 # so both halves of the bus see the same wire. The corridor is blocked for
 # global placement, and placement turns it soft for the repeaters.

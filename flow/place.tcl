@@ -12,6 +12,34 @@ set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
 set_max_delay 7.138 -through $round_gate
 
+# buffers and inverters that serve a port, the pass-through register or a spare
+# cluster, directly or behind others of their kind
+proc corridor_repeater {inst {depth 0}} {
+  if {$depth > 3 || ![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      if {[string match u_tx_stage.* [$neighbour getName]] || [string match spare* [$neighbour getName]]
+          || [corridor_repeater $neighbour [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Logic that legalization leaves in the corridor goes just west of it, legalized
 # with the corridor blocked and everything else fixed, so that the corridor holds
 # only the bus, its repeaters and the spares.
@@ -34,7 +62,7 @@ proc clear_corridor {} {
       continue
     }
     set cell [$inst getBBox]
-    if {[$cell xMax] > $left && ![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+    if {[$cell xMax] > $left && ![corridor_repeater $inst]} {
       $inst setLocation [expr {$left - [$cell getDX]}] [$cell yMin]
       lappend moved $inst
     } else {

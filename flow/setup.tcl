@@ -44,6 +44,12 @@ proc read_constraints {} {
   # phases, many tester cycles apart, so their hold is not repaired.
   set_false_path -hold -from [get_ports {scan_en scan_mode}]
   source $platform/setRC.tcl
+
+  # The platform gives vias a tenth of the kit's resistance, which sign-off
+  # uses, and long nets across the SRAM channels change layer often.
+  foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
 }
 
 # supplies of cells and macros

@@ -23,24 +23,31 @@ proc row_width {cells} {
 }
 set cluster_width [expr {max([row_width $flop_row], [row_width $gate_row])}]
 
-# rows from south to north
+# Rows from south to north. Rows are cut round the macros, so the pieces of
+# one row are joined and the gaps between them count as blocked.
 set rows {}
 foreach row [$block getRows] {
-  lappend rows [list [[$row getBBox] yMin] $row]
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] $row]
 }
 set row_count 0
-foreach entry [lsort -integer -index 0 $rows] {
-  set row [lindex $entry 1]
-  set box [$row getBBox]
-  set row_y($row_count) [$box yMin]
-  set row_left($row_count) [$box xMin]
-  set row_right($row_count) [$box xMax]
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
+  lassign $entry y left right row
+  if {$row_count > 0 && $row_y([expr {$row_count - 1}]) == $y} {
+    set last [expr {$row_count - 1}]
+    lappend blocked($last) [list $row_right($last) $left]
+    set row_right($last) $right
+    continue
+  }
+  set row_y($row_count) $y
+  set row_left($row_count) $left
+  set row_right($row_count) $right
   set row_orient($row_count) [$row getOrient]
   set blocked($row_count) {}
   incr row_count
 }
 set row_height [expr {$row_y(1) - $row_y(0)}]
-set site_width [[[lindex $rows 0 1] getSite] getWidth]
+set site_width [[[lindex $rows 0 3] getSite] getWidth]
 
 proc block_rows {x1 y1 x2 y2} {
   global row_y row_count row_height blocked free
