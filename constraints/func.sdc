@@ -42,11 +42,12 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports tx_in*]
 set_output_delay {*}$core_outside -max 4.4 [get_ports tx_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports tx_out*]
 
-# clk: scan chain ends
+# clk: scan chain ends, but for chain 5, which ends in the register domain
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 4.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
 # reg_clk: register port
 set register_outside [at_mean_arrival reg_clk]
@@ -56,6 +57,10 @@ set_input_delay {*}$register_outside -max 8.0 $register_inputs
 set_input_delay {*}$register_outside -min 0.0 $register_inputs
 set_output_delay {*}$register_outside -max 8.0 $register_outputs
 set_output_delay {*}$register_outside -min 0.0 $register_outputs
+
+# reg_clk: end of scan chain 5
+set_output_delay {*}$register_outside -max 4.0 [get_ports {scan_out[5]}]
+set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[5]}]
 
 # register port crossing
 set crossing_bound 8.0

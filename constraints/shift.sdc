@@ -24,8 +24,9 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_outside -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
 # clk: functional ports
 set core_inputs [get_ports {rx_data* coef_ready tone_ready tx_in*}]
@@ -43,6 +44,10 @@ set_input_delay {*}$register_outside -max 10.0 $register_inputs
 set_input_delay {*}$register_outside -min 0.0 $register_inputs
 set_output_delay {*}$register_outside -max 10.0 $register_outputs
 set_output_delay {*}$register_outside -min 0.0 $register_outputs
+
+# reg_clk: chain 5 ends on the register-domain flops behind its lockup latch
+set_output_delay {*}$register_outside -max 10.0 [get_ports {scan_out[5]}]
+set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[5]}]
 
 # resets
 set resets [get_ports {rst_n reg_rst_n}]

@@ -97,6 +97,40 @@ foreach bpin [[$block findBTerm clk] getBPins] {
 $port_buffer setLocation [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]
 $port_buffer setPlacementStatus PLACED
 
+# In shift mode both clock ports carry one tester clock, and the reg_clk tree,
+# with a hundred flops beside their pins, arrived 2.7 ns before the clk tree
+# (route-2): its paths into clk flops missed hold by up to 2.5 ns. Delay cells
+# ahead of its root bring its mean arrival up to that of clk.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival clk slow]
+set register_arrival [mean_clock_arrival reg_clk slow]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set stages [expr {max(0, int(round(($core_arrival - $register_arrival) / 0.62)))}]
+set register_net [[$block findBTerm reg_clk] getNet]
+foreach bpin [[$block findBTerm reg_clk] getBPins] {
+  set pin_box [$bpin getBBox]
+}
+set loads [$register_net getITerms]
+set driver_net $register_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set cell [odb::dbInst_create $block $delay_master reg_clk_delay_$stage]
+  set net [odb::dbNet_create $block reg_clk_delayed_$stage]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $driver_net
+  [$cell findITerm X] connect $net
+  $cell setLocation [expr {[$pin_box xMin] - (10 + 8 * $stage) * $dbu}] [$pin_box yMin]
+  $cell setPlacementStatus PLACED
+  set driver_net $net
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $driver_net
+}
+puts [format "cts: clk arrives at %.3f ns, reg_clk at %.3f ns, %d delay cells ahead of the reg_clk tree" \
+  $core_arrival $register_arrival $stages]
+
 global_connect
 legalize -max_displacement {300 100}
 check_placement -verbose

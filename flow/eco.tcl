@@ -81,7 +81,9 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
   }
-  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+  # The router cannot read back its own wrong-way jogs at the ports
+  # (DRT-1010), so port nets are routed again as well.
+  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins] || [llength [$net getBTerms]] > 0} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

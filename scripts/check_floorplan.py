@@ -22,6 +22,7 @@ CORRIDOR = (110.0, 250.0)  # width range of the pass-through corridor
 CHAINS = 8
 BALANCE = 0.10
 LOCKUP = "sg13g2_dllrq"
+REGISTER_CHAIN = 5  # the constraints time scan_out[5] against reg_clk
 SYNC_FIRST = "sync_meta"  # first stage of sync_2ff and reset_sync
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 WEST = ("clk", "rst_n", "rx_data", "coef_")
@@ -320,6 +321,8 @@ def check_scan(block):
             net = flop.findITerm("Q").getNet()
         if expect(net is not None, f"chain {index} does not reach scan_out[{index}]"):
             chains.append(length)
+            expect((domain == "reg_clk") == (index == REGISTER_CHAIN),
+                   f"chain {index} ends in {domain}, and only chain {REGISTER_CHAIN} may end in reg_clk")
             expect(last is None or SYNC_FIRST not in last, f"chain {index} ends on the synchroniser stage {last}")
     expect(not repeated, f"{len(repeated)} flops are in two chains, first {repeated[:3]}")
     scan_flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
