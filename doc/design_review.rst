@@ -65,8 +65,9 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - The base keeps the dropped bit ANDed with a kept tie-low as the carry-in. The flags use four spare flops on
        the ungated core clock beside the status register.
      - ``test_truncating_and_rounding_update``. The placement stage repairs and reports the carry-in path with the
-       enable at 1 (run place-1). Trial of both late changes on the placed database and the respin's sign-off
-       run, planned.
+       enable at 1 (run place-1). Both late changes tried on the placed database with 28 spare cells, the carry-in
+       path at +1.110 ns, and the result proved equal to the patched RTL (``runs/late-change-trial.rst``). The
+       respin on the routed database and its sign-off run, planned.
    * - R7
      - With ``tone_ready`` low from 64 cycles before a slot boundary to 700 after it, a fixed schedule sums at least
        188 cycles of the previous tones and stores near-zero tone bins.

@@ -99,6 +99,11 @@ what = "constant_output"
 names = ["tone_data[21]"]
 reason = "with three lanes a slot has at most three tones, so the top bit of the tone count is always 0"
 
+# synthesis
+[[retimed]]
+registers = ["u_measure_path.lane[*].sdft_lane.step[0]"]
+reason = "the phase step is loaded at every start with an odd value and has no reset, so synthesis makes its bit 0 the constant 1; the phase that it feeds is read only after a start"
+
 # scan
 [[allow]]
 what = "latch"
