@@ -32,6 +32,7 @@ proc repair_routed {} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+  remove_buffer_chains groute
   repair_timing -hold -hold_margin 0.03
   legalize -max_displacement {300 150}
   global_route -end_incremental -congestion_report_file $build/groute_incremental.rpt

@@ -170,32 +170,10 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement -max_displacement {500 300}
 clear_corridor
 
-
 # setup repair on legal placement
-proc buffer_chains {} {
-  set chained {}
-  foreach inst [get_cells -quiet rebuffer*] {
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
-      lappend chained [get_full_name $inst]
-    }
-  }
-  return $chained
-}
-
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
-
-# Setup repair can string long runs of buffers onto a side path. They are taken
-# out and the path repaired again by sizing alone.
-set chained [buffer_chains]
-puts "place: [llength $chained] chained rebuffers removed"
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
-}
+remove_buffer_chains placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Spare flops go back to their own size, since their neighbours in the cluster

@@ -16,6 +16,7 @@ set_max_delay 7.138 -through $round_gate
 # setup, then hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
+remove_buffer_chains cts
 repair_timing -hold -hold_margin 0.03
 legalize -max_displacement {500 300}
 check_placement -verbose

@@ -94,3 +94,22 @@ proc legalize {args} {
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Setup repair can string long runs of buffers onto a side path (50 of them
+# ahead of one bank bin register after the tree). They are taken out and the
+# path repaired again by sizing alone.
+proc remove_buffer_chains {stage} {
+  set chained {}
+  foreach inst [get_cells -quiet rebuffer*] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
+      lappend chained [get_full_name $inst]
+    }
+  }
+  puts "$stage: [llength $chained] chained rebuffers removed"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
+  }
+}
