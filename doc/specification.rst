@@ -442,6 +442,9 @@ front end's latency from the compensator to ``rx_data`` stays below 448 cycles.
 
 A fit command on chain c runs a fit pass over gain states 0 to 3 on the banks' current contents, sends the chain's 64
 coefficients and sets ``DONE[c]``. It runs no sweep and no residual test and leaves ``RESIDUAL[c]`` unchanged.
+A fit pass takes from about 15,500 cycles, when the banks hold mostly zeros, to about 25,700 cycles, when every
+point has its full energy and no leading zero, because the reciprocal and the ratio steps take longer on larger
+values. The banks are not cleared by a reset, so a fit command after power-up runs on whatever they hold.
 
 Floorplan and clocking
 ----------------------

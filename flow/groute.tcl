@@ -26,13 +26,14 @@ set_max_delay 7.138 -through $round_gate
 
 # Repair with global-route parasitics, the routes kept where nothing changed.
 # Nets out of the SRAM channels detour round the macros, which placement
-# estimates did not see.
+# estimates did not see. Setup repair adds no buffers here: it strung chains of
+# them, and removing those inside an incremental route crashed (SIGSEGV in
+# GlobalRouter::removeNet).
 proc repair_routed {} {
   global build
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
-  remove_buffer_chains groute
+  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
   repair_timing -hold -hold_margin 0.03
   legalize -max_displacement {300 150}
   global_route -end_incremental -congestion_report_file $build/groute_incremental.rpt

@@ -709,14 +709,19 @@ module iqc_tb;
   logic reg_ack_before = 1'b0;
   logic reg_rst_n_before = 1'b0;
 
+  // The first edge is skipped, because a reset that is low from time zero acts
+  // only at that edge in simulation.
+  bit reg_side_armed = 1'b0;
+
   always @(posedge reg_clk) begin : reg_side
-    if (reg_ack && !reg_ack_before && !reg_req_before)
+    if (reg_side_armed && reg_ack && !reg_ack_before && !reg_req_before)
       fail("reg_ack rose without a request");
-    if (!reg_rst_n && !reg_rst_n_before && reg_ack)
+    if (reg_side_armed && !reg_rst_n && !reg_rst_n_before && reg_ack)
       fail("reg_ack high during register reset");
     reg_req_before = reg_req;
     reg_ack_before = reg_ack;
     reg_rst_n_before = reg_rst_n;
+    reg_side_armed = 1'b1;
   end
 
   // register master
@@ -1064,7 +1069,7 @@ module iqc_tb;
     reg_expect(STORE_WINDOW + 12'(3 * 64 + 5), 32'h0000_1357, "store word written while busy");
     reg_expect(BANK_WINDOW + 12'(0 * 256 + 7), 32'h2468_ace0, "bank word written while busy");
     coef_ready_hold = 1'b0;
-    wait_done(3, 400);
+    wait_done(3, 800);
     reg_expect(START, 32'h0, "START after the FITs");
     reg_read_word(STATUS, data);
     if (data[3:0] != 4'b1110 || data[7:4] != 0 || data[17])
