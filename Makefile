@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place signoff picture clean
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place signoff route-picture picture clean
 
 ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
 
@@ -152,6 +152,9 @@ signoff: gds handoff xcheck
 	$(PYTHON) scripts/check_spares.py $(BUILD)/final.odb
 	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_final
 	signoff run $(CONFIG) -j 8 --out build/signoff/$(DESIGN)
+
+route-picture: gds
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/final.gds -rd picture=runs/route.png
 
 picture: place
 	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place_boxes.txt $(OPENROAD) flow/picture.tcl
