@@ -78,15 +78,16 @@ which is at y = 15.12 um in block coordinates:
    * - ``VDD``
      - y = 85.12 + 140k um
      - 16
-     - 19, x = 59.76 + 75.6k um
-     - 304
+     - x = 59.76 + 75.6k um, 23 pieces
+     - 308
    * - ``VSS``
      - y = 155.12 + 140k um
      - 15
-     - 20, x = 35.36 + 75.6k um
-     - 300
+     - x = 35.36 + 75.6k um and 455.18 um, 24 pieces
+     - 305
 
-A feed point is an ideal source at each crossing of a TopMetal1 strap with a TopMetal2 strap of the same supply, on
+The straps stop at the macros' halos, where the rows are cut, so some lines consist of several pieces. A feed
+point is an ideal source at each crossing of a TopMetal1 strap with a TopMetal2 strap of the same supply, on
 the centre line of the TopMetal1 strap. The points are generated from the block's grid into the sign-off
 configuration by ``scripts/feed_points.py``. Within the block the drop is held to the limit of 2.5% on each rail.
 That limit is the block's share of the supply budget. The chip's own drop up to the feed points adds to it and must

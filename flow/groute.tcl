@@ -24,19 +24,22 @@ set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
 set_max_delay 7.138 -through $round_gate
 
-# Repair with global-route parasitics, the routes kept where nothing changed.
-# Nets out of the SRAM channels detour round the macros, which placement
-# estimates did not see. Setup repair adds no buffers here: it strung chains of
-# them, and removing those inside an incremental route crashed (SIGSEGV in
-# GlobalRouter::removeNet).
+# Repair with global-route parasitics. Nets out of the SRAM channels detour
+# round the macros, which placement estimates did not see. Setup repair adds no
+# buffers here: it strung chains of them, and removing those after the route
+# crashed (SIGSEGV in GlobalRouter::removeNet). Hold repair inside an
+# incremental route rerouted after every buffer and had not finished 700
+# endpoints after 20 minutes, so it works on placement estimates and the design
+# is routed again in full afterwards.
 proc repair_routed {} {
   global build
-  global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
+  estimate_parasitics -placement
   repair_timing -hold -hold_margin 0.03
   legalize -max_displacement {300 150}
-  global_route -end_incremental -congestion_report_file $build/groute_incremental.rpt
+  global_route -congestion_report_file $build/groute_repaired.rpt
+  estimate_parasitics -global_routing
 }
 repair_routed
 
