@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates, 0.25 ns
-setup uncertainty and scan flops in, before the clock tree. DRC has not been run on any database yet.
+setup uncertainty and scan flops in; rows up to place-1g are before the clock tree, groute rows use global-route
+parasitics, and route-2 is sign-off's own extraction. DRC has been run on route-2 only.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +143,45 @@ setup uncertainty and scan flops in, before the clock tree. DRC has not been run
      - 2,245 total
      - not run
      - not recorded
+   * - groute-3
+     - working tree between 5494810 and 89dfd4a
+     - global route and repair, channels kept clear
+     - -6.266 before repair, +0.050 after, -0.918 after antenna repair
+     - -174.4 before repair
+     - -0.331
+     - 0
+     - not run
+     - not recorded
+   * - groute-4
+     - 151b3f3
+     - global route, two repair passes
+     - -0.209
+     - -1.02
+     - -0.028
+     - 0
+     - not run
+     - 1,979,863 design (60%)
+   * - groute-5
+     - f582b87
+     - global route, two repair passes
+     - -0.492
+     - -3.25
+     - +0.031
+     - 0
+     - not run
+     - not recorded
+   * - route-2
+     - f582b87, 20 router rounds (89489b5)
+     - detailed route, GDS, whole sign-off
+     - -3.051 signed off (slow); +1.33 typical, +2.50 fast
+     - -74.0
+     - +0.036 func fast; -2.516 shift slow
+     - 0
+     - 119 router markers; 163,642 M1.b, 27,148 M1.e, 27 M2.b
+     - 947,066 cells (60%)
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``mutants-1.rst`` (mutant
-survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
-``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched.
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``route-2.rst`` (channels,
+reserves, global-route repair, detailed routing and the whole sign-off of route-2), ``late-change-trial.rst`` (both late
+changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
+``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the
+routed GDS of route-2, drawn by ``make route-picture`` with the kit's layer colours.
