@@ -43,19 +43,17 @@ proc repair_routed {} {
 }
 repair_routed
 
-# Antenna diodes from the global route. The diodes and the rerouted nets cost
-# up to a nanosecond on long read nets (groute-3), so timing is repaired once
-# more and the antennas checked again.
-repair_antennas -iterations 5 -ratio_margin 30
-estimate_parasitics -global_routing
-repair_routed
+# Antenna diodes from the global route. They and the rerouted nets cost up to
+# a nanosecond on long read nets (groute-3), but a second repair after them
+# stopped with EST-0104 once the route was no longer incremental.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
+# the reports on placement estimates, which antenna repair leaves consistent
 unset_path_exceptions -through $round_gate
 unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_round_path $build/groute_round_path.rpt
 report_read_nets $build/groute_read_nets.rpt
 report_worst_slack -max -digits 3
