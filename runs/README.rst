@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates, 0.25 ns
 setup uncertainty and scan flops in; rows up to place-1g are before the clock tree, groute rows use global-route
-parasitics, and route-2 is sign-off's own extraction. DRC has been run on route-2 only.
+parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been run on route-2 and route-3.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +179,18 @@ parasitics, and route-2 is sign-off's own extraction. DRC has been run on route-
      - 0
      - 119 router markers; 163,642 M1.b, 27,148 M1.e, 27 M2.b
      - 947,066 cells (60%)
+   * - route-3
+     - 19e3744
+     - detailed route, GDS, whole sign-off
+     - -2.622 signed off (slow)
+     - -57.5
+     - -0.381 func fast; -0.425 shift fast
+     - 0
+     - 0 router markers; DRC_CELL
+     - 58% placed
 
 Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``route-2.rst`` (channels,
-reserves, global-route repair, detailed routing and the whole sign-off of route-2), ``late-change-trial.rst`` (both late
+reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the
-routed GDS of route-2, drawn by ``make route-picture`` with the kit's layer colours.
+routed GDS of route-3, drawn by ``make route-picture`` with the kit's layer colours.

@@ -138,3 +138,54 @@ The whole sign-off ran on route-2 (``signoff run signoff/iqc_engine.toml -j 6``,
 
 Passed: lock, design, size, structure, bench, coverage, mutants, placement, grid, equiv, parasitics, corners,
 constrained, exceptions, sdc, power, macros and IR drop (static, at the 604 feed points).
+
+route-3
+-------
+
+Route-3 (commit 19e3744) carries the fixes above: rows cut round the macros, the kit's via resistance, chained
+buffers removed after every setup repair (49 after the tree, where one chain of 50 had left a bank bin register at
+-1.92 ns), delay cells ahead of the reg_clk tree (four, for 3.085 ns of clk arrival against 0.513 ns), and
+``scan_out[5]`` timed against reg_clk. Two stage changes came from failures on the way: removing buffer chains
+inside an incremental global route crashed in ``GlobalRouter::removeNet``, and hold repair inside it rerouted
+after every buffer and had not finished 700 endpoints in 20 minutes. The global-route stage now repairs setup
+with global-route parasitics (-0.769 ns left) and hold on placement estimates, then routes again in full.
+
+Detailed routing converged this time, from 34,252 markers to none in the eighth round, in 23 minutes on 14 threads,
+with 89 nets over the antenna ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - route-2
+     - route-3
+   * - setup, slow corner
+     - -3.051 ns, 138 endpoints
+     - -2.622 ns, 91 endpoints
+   * - hold, shift mode
+     - -2.516 ns
+     - -0.425 ns (fast)
+   * - hold, func mode
+     - +0.036 ns (fast)
+     - -0.381 ns (fast), scan paths into SCD
+   * - router markers, shorts
+     - 119, 53
+     - none
+   * - LVS faults at the SRAM edges
+     - 325,411
+     - none
+   * - crossings, gatesim, rtl
+     - fail
+     - pass
+   * - antenna nets
+     - 97
+     - 89
+   * - slew, capacitance misses (slow)
+     - 424, 210
+     - 350, 214
+
+The new hold misses lie on scan paths into SCD pins, which the flow's hold repair, now on placement estimates,
+does not see. The project's own scripts, run on the routed database, find 18 cells in the corridor that serve no
+port (among them the reg_clk delay cells, which the tree stage puts beside the reg_clk pin on the east edge) and two
+spare flops left PLACED after repair upsized them; both pass on the placed database. The scan shift simulation
+passes on the final netlist.

@@ -2,34 +2,35 @@
 
 Colymbus-IQC is the IQ-imbalance calibration engine of a four-chain cellular transceiver, on IHP SG13G2 at 122.88 MHz. It measures looped-back transmit tones and their images with sliding-DFT lanes, fits a 16-tap widely linear compensator for each chain and gain state, and writes the coefficients to the receive front end. It also carries the transmit path's 256-bit bus through one register stage. The level is `iqc_engine`, one flat block with 13 SRAM macros. The design has no hierarchy of hardened blocks, so flat timing across a hierarchy does not apply.
 
-<img src="runs/route.png" width="320" alt="routed layout of run route-2">
+<img src="runs/route.png" width="320" alt="routed layout of run route-3">
 
-Routed layout of run route-2 (`make route-picture`): delay lines in the south-west, banks in the north-west, the fit band and coefficient SRAM between them, logic to the east, the pass-through corridor along the east edge with its register at half height.
+Routed layout of run route-3 (`make route-picture`): delay lines in the south-west, banks in the north-west, the fit band and coefficient SRAM between them, logic to the east, the pass-through corridor along the east edge with its register at half height.
 
 ## State
 
-The design is routed to GDS and has had a whole sign-off run, which it does not pass. RTL is frozen at commit 5494810 (see below). Figures come from run route-2, made from commit f582b87 with detailed routing stopped at 20 rounds (as committed in 89489b5), and its sign-off run, unless a row says otherwise.
+The design is routed to GDS and has had two whole sign-off runs, which it does not pass. RTL is frozen at commit 5494810 (see below). Figures come from run route-3, made from commit 19e3744, and its sign-off run, unless a row says otherwise. Run route-2 (commit f582b87) and its sign-off run are in `runs/route-2.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 122.88 MHz (8.138 ns), slow corner, extracted | WNS -3.051 ns, 138 endpoints, TNS -74.0 ns; +1.33 ns at typical, +2.50 ns at fast | sign-off of route-2 |
-| hold | met in both modes | func: +0.235 ns slow, +0.036 ns fast; shift: -2.516 ns slow, -1.446 ns fast (reg_clk into clk) | sign-off of route-2 |
-| register clock | 50 MHz | met | sign-off of route-2 |
+| core clock, setup | 122.88 MHz (8.138 ns), slow corner, extracted | WNS -2.622 ns, 91 endpoints, TNS -57.5 ns (route-2: -3.051 ns) | sign-off of route-3 |
+| hold | met in both modes at every corner | -0.378 ns slow, -0.381 ns fast in func, on scan paths into SCD pins; -0.425 ns fast in shift (route-2: -2.516 ns in shift) | sign-off of route-3 |
+| register clock | 50 MHz | met | sign-off of route-3 |
 | rounding carry-in path (respin) | at least 1 ns setup slack | +1.224 ns at the slow corner, +5.076 ns at the fast corner with the enable at 1, global-route parasitics; +1.110 ns with the rounding change made from a spare tie-high, placed | groute-5, late-change trial |
-| SRAM read nets | below 64 fF | worst 28.8 fF at global route | groute-5 |
-| cells | about 32,000 | 39,027 synthesized with 13 macros (LANES = 3, the smallest allowed); 60,094 placed and routed, with port, repair, clock and hold buffers and 4,200 spare cells | sign-off of route-2 |
-| utilization | 52% before spares | 51.9% at the floorplan, 60% routed with repair and spares | sign-off of route-2 |
-| spare cells | at least 2%, every core point within 100 um | 59,237 um² in 212 clusters (7% of cell area); only the centre bands of the four two-port macros lie beyond 100 um | place stage of 9526832 |
-| scan | eight chains within 10%, lockup latch, no chain ending on a synchronizer | 790 x 7 and 789 flops, the 97 reg_clk flops at the tail of chain 5 behind one lockup latch; the shift simulation passes on the placed netlist | place stage of 9526832 |
-| static IR drop | 2.5% per rail | 0.97% (11.7 mV) at 97.4 mW, typical corner, at the 604 feed points | sign-off of route-2 |
-| routing | no overflow, clean | no global-route overflow; 119 router markers and 97 antenna nets left, DRC and LVS fail at the SRAM edges | route-2 |
+| SRAM read nets | below 64 fF | worst 20.1 fF placed, 28.8 fF at global route | place stage, groute-5 |
+| cells | about 32,000 | 39,027 synthesized with 13 macros (LANES = 3, the smallest allowed); about 60,000 placed and routed, with port, repair, clock and hold buffers and 4,240 spare cells | sign-off of route-2 |
+| utilization | 52% before spares | 51.9% at the floorplan, 58% routed with repair and spares | route-3 |
+| spare cells | at least 2%, every core point within 100 um | 59,237 um² in 212 clusters (6.7% of cell area); only the centre bands of the four two-port macros lie beyond 100 um | route-3 |
+| scan | eight chains within 10%, lockup latch, no chain ending on a synchronizer | 790 x 7 and 789 flops, the 97 reg_clk flops at the tail of chain 5 behind one lockup latch; the shift simulation passes on the final netlist | route-3 |
+| static IR drop | 2.5% per rail | passes at the 613 feed points (route-2: 0.97%, 11.7 mV, at 97.4 mW, typical corner) | sign-off of route-3 |
+| routing | no overflow, clean | no global-route overflow; detailed route with no marker after 8 rounds; routing, LVS and gate-level simulation pass; 89 antenna nets | route-3 |
+| DRC | clean, no waiver | DRC_STATUS | sign-off of route-3 |
 | throughput | one slot per 1,024 cycles (at most 1,025) | 1,024: 90,112 cycles for 88 slots | bench run workload |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | CI |
 | mutants | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 | sign-off of route-2 |
 
-What is closed: the specification, interface specification and reference model; the RTL at LANES = 3; the self-checking bench (ten runs, 99.6% of lines and 99.0% of branches, the workload and lanes runs at three and five lanes); constraints for `func` and `shift`; synthesis, floorplan, macro and pin placement, power grid and its feed points, spare clusters, the own scan stitcher with its lockup latch, placement, clock trees, global and detailed routing, fill and the stream to GDS, all from `make`; the hand-off views (`make handoff`); the late-change trial on the placed database (`runs/late-change-trial.rst`).
+What is closed: the specification, interface specification and reference model; the RTL at LANES = 3; the self-checking bench (nine runs, 99.6% of lines and 99.0% of branches, and the workload and lanes runs at three and five lanes); constraints for `func` and `shift`; synthesis, floorplan, macro and pin placement, power grid and its feed points, spare clusters, the own scan stitcher with its lockup latch, placement, clock trees, global and detailed routing, fill and the stream to GDS, all from `make`; the hand-off views (`make handoff`); the late-change trial on the placed database (`runs/late-change-trial.rst`).
 
-What is open is listed in `signoff/pending`, one row for each miss of the whole sign-off run with its figure. The fixes for the route-2 misses at the SRAM pin edges (rows cut round the macros), in shift mode (delay cells ahead of the reg_clk tree, `scan_out[5]` timed against reg_clk), in gatesim (a bench limit that held only for empty banks) and in rtl (a `[[retimed]]` entry) are committed, but no whole run has been made on them yet. Still without a fix: setup at the slow corner on extracted parasitics, slew and capacitance on long nets out of the SRAM channels, the spread of the port registers' clock arrivals, and 97 antenna nets. The post-route repair stage (`flow/eco.tcl`, `make eco`) stops in detailed routing with DRT-1010 and is not in the chain. Also open: the respin on the routed database and its sign-off configuration, and the row of `runs/signoff.csv` that the record check wants.
+What is open is listed in `signoff/pending`, one row for each miss of the whole sign-off run of route-3 with its figure. Between route-2 and route-3, cutting the rows round the macros cleared the routing and LVS faults at the SRAM edges, the delayed reg_clk tree took shift-mode hold from -2.5 ns to -0.4 ns, and the crossings, gatesim and rtl misses were closed. Still open: setup at the slow corner on extracted parasitics (-2.6 ns), hold on scan paths that the global-route stage's repair does not see, slew and capacitance on long nets out of the SRAM channels, the spread of the port registers' clock arrivals, 89 antenna nets, and two findings of the project's own scripts on the routed database. The post-route repair stage (`flow/eco.tcl`, `make eco`) stops in detailed routing with DRT-1010 and is not in the chain. Also open: the respin on the routed database and its sign-off configuration.
 
 ## RTL freeze
 
@@ -53,6 +54,6 @@ The RTL is frozen at commit 5494810, the last commit to change `rtl/`. A later c
 
 ## Tools
 
-- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off; the whole run has been made on route-2 and fails, with every miss in `signoff/pending`.
+- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off; the whole run has been made on route-2 and route-3 and fails, with every miss of route-3 in `signoff/pending`.
 - Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog 13, as installed; KLayout for the stream and the pictures; the IHP SG13G2 kit in `$PDK_ROOT`.
 - Python 3 with NumPy and pytest.
