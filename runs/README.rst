@@ -186,7 +186,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - -57.5
      - -0.381 func fast; -0.425 shift fast
      - 0
-     - 0 router markers; DRC_CELL
+     - 0 router markers; DRC clean
      - 58% placed
 
 Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``route-2.rst`` (channels,

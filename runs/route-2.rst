@@ -177,6 +177,12 @@ with 89 nets over the antenna ratio.
    * - crossings, gatesim, rtl
      - fail
      - pass
+   * - DRC (kit deck)
+     - 190,817 markers
+     - none
+   * - static IR drop
+     - 0.97%
+     - 0.91%
    * - antenna nets
      - 97
      - 89

@@ -17,20 +17,20 @@ The design is routed to GDS and has had two whole sign-off runs, which it does n
 | register clock | 50 MHz | met | sign-off of route-3 |
 | rounding carry-in path (respin) | at least 1 ns setup slack | +1.224 ns at the slow corner, +5.076 ns at the fast corner with the enable at 1, global-route parasitics; +1.110 ns with the rounding change made from a spare tie-high, placed | groute-5, late-change trial |
 | SRAM read nets | below 64 fF | worst 20.1 fF placed, 28.8 fF at global route | place stage, groute-5 |
-| cells | about 32,000 | 39,027 synthesized with 13 macros (LANES = 3, the smallest allowed); about 60,000 placed and routed, with port, repair, clock and hold buffers and 4,240 spare cells | sign-off of route-2 |
-| utilization | 52% before spares | 51.9% at the floorplan, 58% routed with repair and spares | route-3 |
+| cells | about 32,000 | 39,027 synthesized with 13 macros (LANES = 3, the smallest allowed); 59,362 placed and routed, with port, repair, clock and hold buffers and 4,240 spare cells | sign-off of route-3 |
+| utilization | 52% before spares | 51.9% at the floorplan, 59.8% routed with repair, spares and macros | sign-off of route-3 |
 | spare cells | at least 2%, every core point within 100 um | 59,237 um² in 212 clusters (6.7% of cell area); only the centre bands of the four two-port macros lie beyond 100 um | route-3 |
 | scan | eight chains within 10%, lockup latch, no chain ending on a synchronizer | 790 x 7 and 789 flops, the 97 reg_clk flops at the tail of chain 5 behind one lockup latch; the shift simulation passes on the final netlist | route-3 |
-| static IR drop | 2.5% per rail | passes at the 613 feed points (route-2: 0.97%, 11.7 mV, at 97.4 mW, typical corner) | sign-off of route-3 |
+| static IR drop | 2.5% per rail | 0.91% (11.0 mV) at 97.3 mW, typical corner, at the 613 feed points | sign-off of route-3 |
 | routing | no overflow, clean | no global-route overflow; detailed route with no marker after 8 rounds; routing, LVS and gate-level simulation pass; 89 antenna nets | route-3 |
-| DRC | clean, no waiver | DRC_STATUS | sign-off of route-3 |
+| DRC | clean, no waiver | clean: the kit's deck finds nothing (sign-off notes that density was not checked); the SRAMs are black boxes | sign-off of route-3 |
 | throughput | one slot per 1,024 cycles (at most 1,025) | 1,024: 90,112 cycles for 88 slots | bench run workload |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | CI |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 | sign-off of route-2 |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30 (86.7%) and 17 of 20 (85%) | sign-off of route-3 |
 
 What is closed: the specification, interface specification and reference model; the RTL at LANES = 3; the self-checking bench (nine runs, 99.6% of lines and 99.0% of branches, and the workload and lanes runs at three and five lanes); constraints for `func` and `shift`; synthesis, floorplan, macro and pin placement, power grid and its feed points, spare clusters, the own scan stitcher with its lockup latch, placement, clock trees, global and detailed routing, fill and the stream to GDS, all from `make`; the hand-off views (`make handoff`); the late-change trial on the placed database (`runs/late-change-trial.rst`).
 
-What is open is listed in `signoff/pending`, one row for each miss of the whole sign-off run of route-3 with its figure. Between route-2 and route-3, cutting the rows round the macros cleared the routing and LVS faults at the SRAM edges, the delayed reg_clk tree took shift-mode hold from -2.5 ns to -0.4 ns, and the crossings, gatesim and rtl misses were closed. Still open: setup at the slow corner on extracted parasitics (-2.6 ns), hold on scan paths that the global-route stage's repair does not see, slew and capacitance on long nets out of the SRAM channels, the spread of the port registers' clock arrivals, 89 antenna nets, and two findings of the project's own scripts on the routed database. The post-route repair stage (`flow/eco.tcl`, `make eco`) stops in detailed routing with DRT-1010 and is not in the chain. Also open: the respin on the routed database and its sign-off configuration.
+What is open is listed in `signoff/pending`, one row for each miss of the whole sign-off run of route-3 with its figure. Between route-2 and route-3, cutting the rows round the macros cleared the routing and LVS faults at the SRAM edges, the delayed reg_clk tree took shift-mode hold from -2.5 ns to -0.4 ns, and the crossings, gatesim and rtl misses were closed, and DRC is clean. Still open: setup at the slow corner on extracted parasitics (-2.6 ns), hold on scan paths that the global-route stage's repair does not see, slew and capacitance on long nets out of the SRAM channels, the spread of the port registers' clock arrivals, 89 antenna nets, and two findings of the project's own scripts on the routed database. The post-route repair stage (`flow/eco.tcl`, `make eco`) stops in detailed routing with DRT-1010 and is not in the chain. Also open: the respin on the routed database and its sign-off configuration.
 
 ## RTL freeze
 
