@@ -61,8 +61,8 @@ enables. All other logic runs on the ungated core clock.
 Units and pipeline
 ------------------
 
-``iqc_pkg::LANES`` sets the number of lanes. It is 4 as planned, and 3 to 5 are legal. It is fixed once from the
-first synthesis so that the placed design comes nearest 32,000 cells.
+``iqc_pkg::LANES`` sets the number of lanes. It is 4 as planned, and 3 to 5 are legal. It is fixed at 3, the
+minimum, by the first synthesis (see Size below).
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +164,54 @@ and write data are held stable while the request crosses. Read data is held in a
 does not clear, so an acknowledge that is already crossing completes with valid data. After its own reset the
 register side starts no request until the core side reports idle. The core side drops without acknowledge a request
 that falls before it is served.
+
+Size
+~~~~
+
+The plan's size of about 32,000 placed cells was an estimate, made with four lanes and 480,000 um² of standard
+cells. With ``LANES`` at its minimum of 3 the frozen RTL synthesizes to 39,027 cells, 13 macros included, and that
+figure replaces the estimate. The locked limit of 64,000 cells is a ceiling at twice the planned size. The counts
+below come from the flow's synthesis with the hierarchy kept, before flattening, scan, the clock tree, repair
+buffers and spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um²)
+   * - lanes (3 x about 6,300, twiddle tables and clock gates included)
+     - 18,894
+     - 264,526
+   * - fit unit
+     - 10,016
+     - 140,180
+   * - measurement banks' control (8 macros)
+     - 5,893
+     - 97,230
+   * - loop sequencer
+     - 1,267
+     - 21,031
+   * - register file
+     - 953
+     - 12,631
+   * - ingest
+     - 762
+     - 19,500
+   * - coefficient store (1 macro)
+     - 303
+     - 5,700
+   * - register port and bridge, transmit stage, resets, delay lines (4 macros)
+     - 917
+     - 33,117
+   * - total
+     - 39,005
+     - 593,914
+
+The units add up to 39,005 cells; the flattened netlist, after the last mapping passes, has a few tens more. The
+lanes hold 48% of the cells, the fit unit 26% and the banks' control 15%. The flow maps the logic for delay at the
+slow corner, with a parallel-prefix adder map and ABC's delay script, which gives more and smaller cells than the
+area mapping of the first synthesis, an earlier RTL that counted 30,975 cells with three lanes.
 
 Arithmetic
 ----------

@@ -69,3 +69,9 @@ output_ns = [0.0, 8.0]
 figure = "cycles_per_slot"
 value = "bench_sweep_cycles / bench_sweep_slots"
 max = 1025
+
+# outline at 52% utilization before spares, from the frozen RTL
+# (core 1,479.36 x 2,222.64 um, die 1,510.08 x 2,252.88 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3410000
