@@ -137,19 +137,22 @@ feed-points: floorplan
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff/ci-early
 
+# own checks, failures held to their rows in signoff/pending
+LISTED := $(PYTHON) scripts/listed.py
+
 floorplan-check: place
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.odb $(BUILD)/floorplan.odb
+	$(LISTED) floorplan-check -- $(PYTHON) scripts/check_floorplan.py $(BUILD)/place.odb $(BUILD)/floorplan.odb
 
 spares-check: place
-	$(PYTHON) scripts/check_spares.py $(BUILD)/place.odb
+	$(LISTED) spares-check -- $(PYTHON) scripts/check_spares.py $(BUILD)/place.odb
 
 scan-place: place
 	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/place.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_place
 
 # sign-off of the routed design: the project's own checks, then the command
 signoff: gds handoff xcheck
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/final.odb $(BUILD)/floorplan.odb
-	$(PYTHON) scripts/check_spares.py $(BUILD)/final.odb
+	$(LISTED) final-floorplan-check -- $(PYTHON) scripts/check_floorplan.py $(BUILD)/final.odb $(BUILD)/floorplan.odb
+	$(LISTED) final-spares-check -- $(PYTHON) scripts/check_spares.py $(BUILD)/final.odb --tree
 	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_final
 	signoff run $(CONFIG) -j 8 --out build/signoff/$(DESIGN)
 

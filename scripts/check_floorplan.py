@@ -32,9 +32,10 @@ SKIPPED = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 failures = []
 
 
-def expect(condition, message):
+def expect(condition, message, item=None):
     if not condition:
-        failures.append(message)
+        caller = sys._getframe(1).f_code.co_name
+        failures.append((item or caller.removeprefix("check_").replace("_", "-"), message))
     return condition
 
 
@@ -187,8 +188,8 @@ def check_cells(block, core, macros):
             expect(bounds[0] >= corridor_left, f"{name} is outside the corridor")
         elif (bounds[0] + bounds[2]) / 2 > corridor_left and not name.startswith("spare") and not repeater(inst):
             in_corridor.append(name)
-    expect(not in_halo, f"{len(in_halo)} cells in macro halos, first {in_halo[:3]}")
-    expect(not in_corridor, f"{len(in_corridor)} cells other than the pass-through register in the corridor, first {in_corridor[:3]}")
+    expect(not in_halo, f"{len(in_halo)} cells in macro halos, first {in_halo[:3]}", "halo")
+    expect(not in_corridor, f"{len(in_corridor)} cells other than the pass-through register in the corridor, first {in_corridor[:3]}", "corridor")
     expect(len(tx_rows) == 256, f"{len(tx_rows)} pass-through flops, 256 expected")
     if tx_rows:
         middle = (min(tx_rows) + max(tx_rows)) / 2
@@ -350,8 +351,8 @@ def main():
     chains = check_scan(block)
     print(f"floorplan utilization {100 * used:.1f}%, placed {100 * placed_used:.1f}%, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
           f"corridor {corridor:.1f} um, scan chains {chains}")
-    for failure in failures:
-        print(f"FAIL {failure}")
+    for item, failure in failures:
+        print(f"FAIL {item}: {failure}")
     print(f"{'FLOORPLAN FAIL' if failures else 'FLOORPLAN PASS'}: {len(failures)} failed")
     sys.stdout.flush()
     os._exit(1 if failures else 0)

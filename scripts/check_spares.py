@@ -39,11 +39,12 @@ KINDS = {"flop", "inv", "nand", "nor", "xor", "a21oi", "a22oi", "mux", "buf", "t
 NAME = re.compile(r"(spare_.+)_([a-z][a-z0-9]*)_(\d+)")
 
 failures = []
+TREE = False
 
 
-def expect(condition, message):
+def expect(condition, message, item):
     if not condition:
-        failures.append(message)
+        failures.append((item, message))
     return condition
 
 
@@ -101,7 +102,7 @@ def clusters_of(block):
         if not inst.getName().startswith("spare"):
             continue
         match = NAME.fullmatch(inst.getName())
-        if not expect(match is not None and match[2] in KINDS, f"spare cell {inst.getName()} does not parse"):
+        if not expect(match is not None and match[2] in KINDS, f"spare cell {inst.getName()} does not parse", "names"):
             continue
         clusters.setdefault(match[1], []).append(inst)
     return clusters
@@ -120,35 +121,38 @@ def check_cluster(block, name, insts, rows):
         counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
     for master in sorted(set(MIX) | set(counts)):
         have, want = counts.get(master, 0), MIX.get(master, 0)
-        expect(have == want, f"{name} holds {have} {master}, the mix has {want}")
+        expect(have == want, f"{name} holds {have} {master}, the mix has {want}", "mix")
     ties = {inst.getName() for inst in insts if inst.getMaster().getName() in TIES}
     stitched = 0
     for inst in insts:
         master = inst.getMaster().getName()
-        expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED"), f"{inst.getName()} is {inst.getPlacementStatus()}, not FIRM")
+        expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED"), f"{inst.getName()} is {inst.getPlacementStatus()}, not FIRM", "placement")
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
-                expect(iterm.getNet() is not None, f"{inst.getName()}/{iterm.getMTerm().getName()} has no supply")
+                expect(iterm.getNet() is not None, f"{inst.getName()}/{iterm.getMTerm().getName()} has no supply", "supply")
         x, y = inst.getLocation()
         row = rows.get(y)
-        if expect(row is not None, f"{inst.getName()} is not on a row"):
-            expect(inst.getOrient() == row[0], f"{inst.getName()} is {inst.getOrient()} on a {row[0]} row")
-            expect((x - row[1]) % row[2] == 0, f"{inst.getName()} is off the site grid")
+        if expect(row is not None, f"{inst.getName()} is not on a row", "rows"):
+            expect(inst.getOrient() == row[0], f"{inst.getName()} is {inst.getOrient()} on a {row[0]} row", "rows")
+            expect((x - row[1]) % row[2] == 0, f"{inst.getName()} is off the site grid", "rows")
         if master == FLOP:
-            expect(not inst.isDoNotTouch(), f"{inst.getName()} is dont_touch, which stops the clock tree builder")
+            if TREE:
+                expect(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch after the clock tree", "dont-touch")
+            else:
+                expect(not inst.isDoNotTouch(), f"{inst.getName()} is dont_touch, which stops the clock tree builder", "dont-touch")
             pins = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
-            expect(on_ungated_clock(pins["CLK"].getNet()), f"{inst.getName()} is not clocked from the ungated clk")
-            expect(tied(pins["RESET_B"], ties, "sg13g2_tiehi"), f"{inst.getName()} RESET_B is not tied high in its cluster")
-            expect(tied(pins["D"], ties), f"{inst.getName()} D is not tied in its cluster")
+            expect(on_ungated_clock(pins["CLK"].getNet()), f"{inst.getName()} is not clocked from the ungated clk", "clock")
+            expect(tied(pins["RESET_B"], ties, "sg13g2_tiehi"), f"{inst.getName()} RESET_B is not tied high in its cluster", "ties")
+            expect(tied(pins["D"], ties), f"{inst.getName()} D is not tied in its cluster", "ties")
             scan_tied = tied(pins["SCE"], ties, "sg13g2_tielo") and tied(pins["SCD"], ties)
             chained = driver(pins["SCE"].getNet()) is not None and driver(pins["SCD"].getNet()) is not None and not tied(pins["SCE"], ties)
-            expect(scan_tied or chained, f"{inst.getName()} has its scan pins neither tied nor in a chain")
+            expect(scan_tied or chained, f"{inst.getName()} has its scan pins neither tied nor in a chain", "scan")
             stitched += chained
         else:
-            expect(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch")
+            expect(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch", "dont-touch")
             for iterm in inst.getITerms():
                 if iterm.isInputSignal():
-                    expect(tied(iterm, ties), f"{inst.getName()}/{iterm.getMTerm().getName()} is not tied in its cluster")
+                    expect(tied(iterm, ties), f"{inst.getName()}/{iterm.getMTerm().getName()} is not tied in its cluster", "ties")
     return stitched
 
 
@@ -161,7 +165,7 @@ def check_area(block, clusters):
             continue
         other += area(block, master)
     share = spare / other if other else 0.0
-    expect(share >= SHARE, f"spare area is {100 * share:.2f}% of the other standard cells, below {100 * SHARE:.0f}%")
+    expect(share >= SHARE, f"spare area is {100 * share:.2f}% of the other standard cells, below {100 * SHARE:.0f}%", "area")
     return spare, other, share
 
 
@@ -211,7 +215,7 @@ def coverage(block, clusters):
     steps_y = int(math.ceil((core[3] - core[1]) / STEP))
     worst_outside = (0.0, None)
     misses = []
-    known = {}
+    two_port = {}
     inside_worst = {}
     points = 0
     for i in range(steps_x + 1):
@@ -231,16 +235,19 @@ def coverage(block, clusters):
             if distance <= REACH:
                 continue
             if macro[1] == TWO_PORT:
-                known.setdefault(macro[0], []).append((distance, x, y))
+                two_port.setdefault(macro[0], []).append((distance, x, y))
             else:
                 misses.append((distance, x, y, f"inside {macro[0]}"))
-    return points, worst_outside, misses, known, inside_worst, macros
+    return points, worst_outside, misses, two_port, inside_worst, macros
 
 
 def main():
-    path = Path(sys.argv[1] if len(sys.argv) > 1 else "build/iqc_engine/place.odb")
+    global TREE
+    arguments = [argument for argument in sys.argv[1:] if argument != "--tree"]
+    TREE = "--tree" in sys.argv[1:]
+    path = Path(arguments[0] if arguments else "build/iqc_engine/place.odb")
     if not path.is_file():
-        print(f"FAIL {path} does not exist")
+        print(f"FAIL read: {path} does not exist")
         print("SPARES FAIL: the database could not be read")
         sys.stdout.flush()
         os._exit(1)
@@ -248,19 +255,19 @@ def main():
     odb.read_db(db, str(path))
     block = db.getChip().getBlock() if db.getChip() else None
     if block is None:
-        print(f"FAIL {path} holds no block")
+        print(f"FAIL read: {path} holds no block")
         print("SPARES FAIL: the database could not be read")
         sys.stdout.flush()
         os._exit(1)
 
     clusters = clusters_of(block)
-    expect(clusters, "no spare clusters")
-    expect(any(name.startswith("spare_fit_") for name in clusters), "no cluster beside the fit unit's update path")
-    expect(sum(name.startswith("spare_status_") for name in clusters) >= 2, "fewer than two clusters beside the status register")
+    expect(clusters, "no spare clusters", "clusters")
+    expect(any(name.startswith("spare_fit_") for name in clusters), "no cluster beside the fit unit's update path", "clusters")
+    expect(sum(name.startswith("spare_status_") for name in clusters) >= 2, "fewer than two clusters beside the status register", "clusters")
     rows = row_orients(block)
     stitched = sum(check_cluster(block, name, insts, rows) for name, insts in sorted(clusters.items()))
     spare, other, share = check_area(block, clusters)
-    points, worst_outside, misses, known, inside_worst, macros = coverage(block, clusters)
+    points, worst_outside, misses, two_port, inside_worst, macros = coverage(block, clusters)
 
     print(f"spares: {len(clusters)} clusters, {spare:.0f} um2, {100 * share:.2f}% of the {other:.0f} um2 of non-spare standard cells "
           f"({100 * spare / (spare + other):.2f}% of all standard cells), {stitched} flops in scan chains")
@@ -268,14 +275,14 @@ def main():
     print(f"coverage: {points} core points on a {STEP:.0f} um grid, worst outside macros {worst_outside[0]:.1f} um"
           + (f" at ({where[0]:.1f}, {where[1]:.1f})" if where else ""))
     for name, _, bounds in sorted(macros):
-        if name in inside_worst and name not in known:
+        if name in inside_worst and name not in two_port:
             print(f"  inside {name}: worst {inside_worst[name]:.1f} um")
-    for name, points_missed in sorted(known.items()):
+    for name, points_missed in sorted(two_port.items()):
         bounds = next(m[2] for m in macros if m[0] == name)
         ys = [point[2] for point in points_missed]
         xs = [point[1] for point in points_missed]
-        print(f"known miss in {name} (two-port, {bounds[1]:.1f} to {bounds[3]:.1f} um): {len(points_missed)} points, "
-              f"band y {min(ys):.1f} to {max(ys):.1f} um, x {min(xs):.1f} to {max(xs):.1f} um, worst {max(points_missed)[0]:.1f} um")
+        expect(False, f"{len(points_missed)} points inside {name} more than {REACH:.0f} um from a cluster, band y {min(ys):.1f} "
+               f"to {max(ys):.1f} um, x {min(xs):.1f} to {max(xs):.1f} um, worst {max(points_missed)[0]:.1f} um", "two-port-centre")
     if misses:
         groups = {}
         for distance, x, y, place in misses:
@@ -284,11 +291,9 @@ def main():
             if distance > group[1]:
                 group[1], group[2] = distance, (x, y)
         for place, (count, distance, (x, y)) in sorted(groups.items()):
-            expect(False, f"{count} points {place} more than {REACH:.0f} um from a cluster, worst {distance:.1f} um at ({x:.1f}, {y:.1f})")
-    for failure in failures[:40]:
-        print(f"FAIL {failure}")
-    if len(failures) > 40:
-        print(f"FAIL and {len(failures) - 40} more")
+            expect(False, f"{count} points {place} more than {REACH:.0f} um from a cluster, worst {distance:.1f} um at ({x:.1f}, {y:.1f})", "coverage")
+    for item, failure in failures:
+        print(f"FAIL {item}: {failure}")
     print(f"{'SPARES FAIL' if failures else 'SPARES PASS'}: {len(failures)} failed")
     sys.stdout.flush()
     os._exit(1 if failures else 0)
