@@ -12,78 +12,6 @@ set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
 set_max_delay 7.138 -through $round_gate
 
-# buffers and inverters that serve a port, the pass-through register or a spare
-# cluster, directly or behind others of their kind
-proc corridor_repeater {inst {depth 0}} {
-  if {$depth > 3 || ![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst} {
-        continue
-      }
-      if {[string match u_tx_stage.* [$neighbour getName]] || [string match spare* [$neighbour getName]]
-          || [corridor_repeater $neighbour [expr {$depth + 1}]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# Logic that legalization leaves in the corridor goes just west of it, legalized
-# with the corridor blocked and everything else fixed, so that the corridor holds
-# only the bus, its repeaters and the spares.
-proc clear_corridor {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$blockage isSoft] && [$box xMax] == [$core xMax] && [$box yMax] - [$box yMin] == [$core dy]} {
-      set corridor $blockage
-    }
-  }
-  set box [$corridor getBBox]
-  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set left [lindex $bounds 0]
-  set moved {}
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set cell [$inst getBBox]
-    if {[$cell xMax] > $left && ![corridor_repeater $inst]} {
-      $inst setLocation [expr {$left - [$cell getDX]}] [$cell yMin]
-      lappend moved $inst
-    } else {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  if {[llength $moved] > 0} {
-    set hard [odb::dbBlockage_create $block {*}$bounds]
-    odb::dbBlockage_destroy $corridor
-    detailed_placement -max_displacement {100 40}
-    set corridor [odb::dbBlockage_create $block {*}$bounds]
-    $corridor setSoft
-    odb::dbBlockage_destroy $hard
-  }
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  puts "place: [llength $moved] cells moved out of the corridor"
-}
-
 set block [ord::get_db_block]
 
 # The corridor kept logic out of global placement. From here on it is a soft
@@ -186,7 +114,6 @@ foreach inst [$block getInsts] {
 }
 # A buffer that repair puts over a delay line can be 120 um from the nearest row.
 legalize -max_displacement {300 150}
-clear_corridor
 check_placement -verbose
 
 unset_path_exceptions -through $round_gate
