@@ -45,6 +45,17 @@ proc read_constraints {} {
   set_false_path -hold -from [get_ports {scan_en scan_mode}]
   source $platform/setRC.tcl
 
+  # Estimates take each layer's values from sign-off's extraction of route-3,
+  # with capacitance scaled by 1.12 slow and 0.88 fast as there. The platform's
+  # file has up to six times the resistance and under half the Metal5
+  # capacitance, and hid 2 ns of setup on long nets driven by small gates.
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {layer fF} {Metal2 0.165 Metal3 0.191 Metal4 0.178 Metal5 0.207} {
+      set_layer_rc -corner $corner -layer $layer -resistance 0.00044 -capacitance [expr {$fF * $scale / 1000.0}]
+    }
+    set_wire_rc -corner $corner -resistance 0.00044 -capacitance [expr {0.183 * $scale / 1000.0}]
+  }
+
   # The platform gives vias a tenth of the kit's resistance, which sign-off
   # uses, and long nets across the SRAM channels change layer often.
   foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
