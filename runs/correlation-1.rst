@@ -62,22 +62,30 @@ Figures
      - 162
      - 301
      - 181
+   * - sign-off's extraction, kit library
+     - -2.717
+     - -78.6
+     - 157
+     - 352
+     - 216
+   * - global route, before, kit library
+     - -0.745
+     - -26.3
+     - 97
+     - 54
+     - 12
    * - global route, after, kit library
      - -2.128
      - -126.6
      - 306
      - 302
      - 182
-   * - sign-off's extraction, kit library
-     - -2.717
-     - -78.6
-     - 157
-     - not counted
-     - not counted
 
-Of the 564 pins with a slew or capacitance miss at sign-off, the estimate now finds 433 (61 before) and adds 49 of
-its own. The worst hold over both corners in the same session moved from -0.894 ns to -0.439 ns on global-route
-parasitics, against -0.409 ns extracted.
+The flow's own session (``open_stage final`` after ``set ::clock_tree_built 1``, then ``estimate_parasitics
+-global_routing``) reads the same -2.128 ns and -126.6 ns with the kit's library, with or without scan_en and
+scan_mode held. Of the 564 pins with a slew or capacitance miss at sign-off, the estimate now finds 433 (61 before)
+and adds 49 of its own. The worst hold over both corners in the same session moved from -0.894 ns to -0.439 ns on
+global-route parasitics, against -0.409 ns extracted.
 
 The 20 worst sign-off endpoints (bank read registers unless named otherwise) on the same database, with the data
 path delay from the launch clock pin:
@@ -246,6 +254,44 @@ than its load:
       1   0.2296  2.9541  2.2591   9.1845 ^ _62598_/Y (sg13g2_a21oi_1)   global route, before
       1   0.2865  3.6345  2.9556  10.3154 ^ _62598_/Y (sg13g2_a21oi_1)   global route, after
 
+Some nets of those paths, with wire capacitance and resistance as the SPEFs hold them (pins not counted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (driver)
+     - routed / guide length (um)
+     - C (fF), extracted / before / after
+     - R (ohm), extracted / before / after
+   * - ``_29919_`` (a21oi_1)
+     - 1,355 / 1,418
+     - 318 / 227 / 284
+     - 1,200 / 2,468 / 950
+   * - ``_29336_`` (a21oi_2)
+     - 1,114 / 1,138
+     - 287 / 120 / 247
+     - 892 / 1,041 / 769
+   * - ``_27218_`` (a22oi_1)
+     - 1,451 / 1,476
+     - 325 / 155 / 325
+     - 999 / 1,231 / 880
+   * - ``_29684_`` (a21oi_1)
+     - 1,410 / 1,476
+     - 353 / 219 / 294
+     - 1,258 / 2,431 / 1,014
+   * - ``net12519`` (buf_2)
+     - 1,584 / 1,692
+     - 358 / 284 / 326
+     - 1,380 / 3,576 / 1,358
+   * - ``_26907_`` (o21ai_1)
+     - 1,974 / 2,167
+     - 402 / 341 / 415
+     - 1,511 / 3,691 / 1,519
+   * - ``clk_port`` (buf_16, clock)
+     - 4,531 / 4,723
+     - 825 / 574 / 991
+     - 2,803 / 4,956 / 3,088
+
 On the nets of the 20 worst paths the estimate had 71% of the extracted capacitance and 173% of the
 resistance, and the cells' delays summed to 75.5 ns against 104.5 ns. After the change the sums are 99% of the
 capacitance, 99% of the resistance and 112.8 ns against 113.6 ns.
@@ -256,7 +302,7 @@ guides). The detours round the SRAM stacks lie between placement and global rout
 210 um of Steiner tree at placement, 1,418 um of guide and 1,355 um of route. Placement estimates cannot see them,
 which is why placement reads -0.3 ns on the very database that signs off at -2.6 ns.
 
-By routed length the estimated capacitance per net against the extracted one now reads:
+By routed length, as medians of the ratio on each net:
 
 .. list-table::
    :header-rows: 1
@@ -312,14 +358,14 @@ What is left
 ------------
 
 On the worst endpoint the estimate is 0.58 ns short of sign-off, and the goal of 0.2 ns is not met there. Across all
-endpoints the estimate now sits on sign-off's slack (median offset -0.04 ns), with a spread of about 0.4 ns either
-way. The 22 endpoints worse than -1 ns still read a median 0.27 ns optimistic, because their read-mux nets run in
-bundles. Of their capacitance 60 to 68% is to neighbours (0.13 to 0.18 fF/um) against 49% (0.10 fF/um) on a
-typical long net, so they sit 10 to 17% above the layer average, and the detailed route adds pin-access vias
-(16.2 against 12.1 on nets over 1 mm, 20 ohm each). Raising every layer by 10% does bring the worst endpoint to
--2.777 ns, but then TNS reads -169 ns and 343 endpoints fail against 91, so the average values stay. The spread
-shrinks with the slew. Once these nets carry repeaters (C4), an error of 10% in load stops being one of 0.5 ns in
-delay.
+endpoints the estimate now sits on sign-off's slack (median offset -0.04 ns), and for those within half a nanosecond
+of failing eight in ten read between 0.45 ns below and 0.25 ns above it. The 22 endpoints worse than -1 ns still
+read a median 0.27 ns optimistic, because their read-mux nets run in bundles. Of their capacitance 60 to 68% is to
+neighbours (0.13 to 0.18 fF/um) against 49% (0.10 fF/um) on a typical long net, so they sit 10 to 17% above the
+layer average, and the detailed route adds pin-access vias (16.2 against 12.1 on nets over 1 mm, 20 ohm each).
+Raising every layer by 10% does bring the worst endpoint to -2.777 ns, but then TNS reads -169 ns and 343 endpoints
+fail against 91, so the average values stay. The spread shrinks with the slew. Once these nets carry repeaters (C4),
+an error of 10% in load stops being one of 0.5 ns in delay.
 
 The clock tree reads 0.19 ns later at launch and 0.18 ns later at capture on the worst path. Most of it lies on
 ``clk_port`` (4.5 mm, 991 fF estimated against 825 fF), which both sides share, so pessimism removal takes it out.
