@@ -354,6 +354,42 @@ lengths on the four layers) for placement estimates. Via resistances stay at the
 Placement estimates move the right way: place.odb reads -0.515 ns (-0.116 before), cts.odb -0.380 ns (-0.013), and
 the routed database on placement estimates -0.289 ns (+0.059).
 
+The global-route stage on the new values
+----------------------------------------
+
+``flow/groute.tcl`` was run once more on route-3's ``cts.odb`` with the new values (2 threads, 8 minutes), and its
+result timed as above with the kit's library. Nothing after it was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - route-3 (platform values)
+     - correlation-1 (extracted values)
+   * - setup before repair (ns)
+     - -5.081, TNS -211.3
+     - -9.513, TNS -607.8
+   * - slew and capacitance violations found by repair
+     - 284 and 136
+     - 577 and 286
+   * - buffers inserted by repair_design
+     - 470 in 363 nets (+0.5% area)
+     - 901 in 627 nets (+1.1% area)
+   * - setup repair (ns)
+     - -1.951 to -0.769, 97 endpoints left
+     - -2.626 to -1.032, 143 endpoints left
+   * - after the full route and antenna repair, global-route parasitics (ns)
+     - not reported
+     - -1.909, TNS -70.3, 151 endpoints, 54 slew and 17 capacitance misses
+   * - the stage's last line, placement estimates (ns)
+     - +0.059
+     - -0.267
+
+The worst endpoints of that result are bank write registers (``macro_din[34]`` at -1.909 ns, ``macro_addr[13]`` at
+-1.633 ns) and ``bin_mirror_i[35]``. Setup repair at this stage sizes and swaps only, so the read-mux nets keep
+their small drivers unless design repair buffers them for slew. The stage's last figures are on placement
+estimates and read -0.267 ns, which hides the -1.909 ns that global-route parasitics give for the same database.
+
 What is left
 ------------
 
@@ -373,8 +409,7 @@ The clock tree reads 0.19 ns later at launch and 0.18 ns later at capture on the
 Sign-off times with the platform's copy of the slow library (revision 0.1.3), and the flow with the kit's (0.1.4).
 On the same SPEF the kit's reads 0.095 ns and 21 ns of TNS worse. The flow keeps the kit's library.
 
-Not checked: the flow's stages were not run again with the new values, and clock tree synthesis, repair at every
-stage and the global-route repair will all act differently on them. The groute stage's own last figures are on
-placement estimates after the final route, so its log does not show the estimate examined here. Neither shift mode,
-the typical corner nor the fast corner's setup were compared, and nets under 50 um stay overestimated by the
-gcell-sized guides.
+Not checked: no stage but the global-route one was run again with the new values, and clock tree synthesis and
+repair at placement will act differently on them. The new global-route result was not routed in detail. Neither
+shift mode, the typical corner nor the fast corner's setup were compared, and nets under 50 um stay overestimated by
+the gcell-sized guides.
