@@ -10,7 +10,7 @@ Session
 -------
 
 Every figure below comes from one openroad session per row (run correlation-1, 2 threads), built as sign-off
-builds its own. The slow standard-cell library is the one that sign-off's timing log names, the platform's copy of
+builds its own. The slow standard-cell library is the one that sign-off's timing script reads, the platform's copy of
 ``sg13g2_stdcell_slow_1p08V_125C.lib``, unless a row says otherwise. The constraints are the flow's
 ``read_constraints`` with scan_en and scan_mode held at 0, which leaves ``constraints/func.sdc`` as sign-off reads it
 (5% derates, 0.25 ns setup uncertainty, sg13g2_buf_4 drivers and 10 fF loads), and clocks are propagated.
