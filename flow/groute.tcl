@@ -24,24 +24,34 @@ set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
 set_max_delay 7.138 -through $round_gate
 
-# Repair with global-route parasitics. Nets out of the SRAM channels detour
-# round the macros, which placement estimates did not see. Setup repair adds no
-# buffers here: it strung chains of them, and removing those after the route
-# crashed (SIGSEGV in GlobalRouter::removeNet). Hold repair inside an
-# incremental route rerouted after every buffer and had not finished 700
-# endpoints after 20 minutes, so it works on placement estimates and the design
-# is routed again in full afterwards.
-proc repair_routed {} {
-  global build
+# Repair with global-route parasitics, in two rounds. Nets out of the SRAM
+# channels detour round the macros, which placement estimates do not see, and
+# the nets that repair makes are timed on those estimates until they are routed:
+# one round that read -0.49 ns read -2.16 ns once routed again. The second round
+# sees the first one's buffers routed. Inside an incremental route, setup repair
+# with buffering stopped with GRT-0229, and chained rebuffers stay because
+# remove_buffers crashes once the design is routed (GlobalRouter::removeNet).
+foreach round {1 2} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin 0.03
+  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
   legalize -max_displacement {300 150}
-  global_route -congestion_report_file $build/groute_repaired.rpt
+  global_route -congestion_report_file $build/groute_repaired_$round.rpt
   estimate_parasitics -global_routing
+  puts "groute: repair round $round"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
 }
-repair_routed
+
+# Hold inside an incremental route rerouted after every buffer and had not
+# finished 700 endpoints after 20 minutes, so it works on placement estimates.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.03
+legalize -max_displacement {300 150}
+global_route -congestion_report_file $build/groute_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # Antenna diodes from the global route. They and the rerouted nets cost up to
 # a nanosecond on long read nets (groute-3), but a second repair after them
@@ -50,10 +60,11 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
-# the reports on placement estimates, which antenna repair leaves consistent
+# reports on global-route parasitics, which the placement estimates read
+# nearly 2 ns short of sign-off (runs/correlation-1.rst)
 unset_path_exceptions -through $round_gate
 unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_round_path $build/groute_round_path.rpt
 report_read_nets $build/groute_read_nets.rpt
 report_worst_slack -max -digits 3
