@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place signoff route-picture picture clean
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff route-picture picture clean
 
 ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
 
@@ -69,12 +69,12 @@ clock-tree: place
 
 cts: clock-tree
 	$(STAGE) cts --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/clock_tree.odb $(SETUP) flow/repair.tcl flow/reports.tcl $(SDC) \
+	  --inputs $(BUILD)/clock_tree.odb $(SETUP) flow/repair.tcl flow/hold.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/cts.odb -- $(OPENROAD) flow/repair.tcl
 
 groute: cts
 	$(STAGE) groute --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/cts.odb $(SETUP) flow/groute.tcl flow/reports.tcl $(SDC) \
+	  --inputs $(BUILD)/cts.odb $(SETUP) flow/groute.tcl flow/hold.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/groute.odb -- $(OPENROAD) flow/groute.tcl
 
 route: groute
@@ -145,6 +145,16 @@ spares-check: place
 
 scan-place: place
 	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/place.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_place
+
+# clock tree at each corner against the specification's targets, on the
+# database of CLOCK_STAGE (cts by default)
+CLOCK_STAGE ?= cts
+clock-report:
+	for corner in slow typ fast; do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl \
+	    > $(BUILD)/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || { cat $(BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt; tail -3 $(BUILD)/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  cat $(BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	done
 
 # sign-off of the routed design: the project's own checks, then the command
 signoff: gds handoff xcheck

@@ -22,17 +22,100 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the register tree"
 
-# The kit's fanout limit of 8 binds the clock nets too, so leaves take eight
-# sinks at most and the trunk is buffered every 100 um.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -repair_clock_nets
+# Clock gates go to the centre of their registers, so that each gated branch
+# is compact and its latency close to that of a free leaf.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  lappend gated_nets [$gated_net getName]
+  set x 0
+  set y 0
+  set sinks 0
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+    incr sinks
+  }
+  $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+  $inst setPlacementStatus PLACED
+}
+puts "cts: [llength $gated_nets] clock gates moved to the centre of their registers"
 
-# One buffer for the delay lines, one for the banks and one for the coefficient
-# store, each driving a buffer beside every macro of its group. One buffer for
-# eight banks gave 0.97 ns of slew at their clock pins, on a 0.38 ns limit.
+# Trunk from a buffer at the clk pin east through the gap between the delay-line
+# pairs, then north towards the centre of the sinks, where the tree's root stands.
+# Trunk buffers stand every 400 um, and the last one drives the tree.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set box_left 1e12
+set box_bottom 1e12
+set box_right -1e12
+set box_top -1e12
+foreach iterm [$clock_net getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  set box_left [expr {min($box_left, $x)}]
+  set box_bottom [expr {min($box_bottom, $y)}]
+  set box_right [expr {max($box_right, $x)}]
+  set box_top [expr {max($box_top, $y)}]
+}
+set root_x [expr {($box_left + $box_right) / 2}]
+set root_y [expr {($box_bottom + $box_top) / 2}]
+foreach bpin [[$block findBTerm clk] getBPins] {
+  set pin_box [$bpin getBBox]
+}
+set pin_x [expr {[$pin_box xMax] + 2 * $dbu}]
+set pin_y [$pin_box yMin]
+set step [expr {400 * $dbu}]
+set points [list [list $pin_x $pin_y]]
+for {set x [expr {$pin_x + $step}]} {$x < $root_x - $step / 2} {incr x $step} {
+  lappend points [list $x $pin_y]
+}
+set direction [expr {$root_y > $pin_y ? 1 : -1}]
+for {set y $pin_y} {abs($root_y - $y) > $step / 2} {incr y [expr {$direction * $step}]} {
+  lappend points [list $root_x $y]
+}
+
+set sinks [$clock_net getITerms]
+set driver_net $clock_net
+set index 0
+foreach point $points {
+  set name [expr {$index == 0 ? "clock_port_buffer" : "clock_trunk_buffer_$index"}]
+  set net_name [expr {$index == 0 ? "clk_port" : ($index == [llength $points] - 1 ? "clk_root" : "clk_trunk_$index")}]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  if {$index == 0} {
+    set port_net $net
+  }
+  set driver_net $net
+  incr index
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $driver_net
+}
+puts [format "cts: trunk of %d buffers from the clk pin towards the root at %.0f, %.0f um" \
+  [llength $points] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+
+# The kit's fanout limit of 8 binds the clock nets too, so leaves take eight
+# sinks at most. The trunk and the gated nets are named, so that the trunk is
+# kept and every gated branch gets a tree of its own.
+set register_port_net [[$block findBTerm reg_clk] getNet]
+clock_tree_synthesis -clk_nets [join [concat clk_root $gated_nets [list [$register_port_net getName]]]] \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 200 -buf_list {sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 -repair_clock_nets
 
 proc place_at_centre {inst iterms} {
   set x 0
@@ -46,11 +129,187 @@ proc place_at_centre {inst iterms} {
   $inst setPlacementStatus PLACED
 }
 
+# With buffers 200 um apart, the builder leaves some roots of short trees with
+# 16 or 32 loads, against the kit's fanout limit of 8. The loads of such a net
+# are split by position into groups of eight, each driven by a copy of the
+# buffer on the same input net, so that no level is added.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [expr {$x + $y}]]
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set input_net [[$driver findITerm A] getNet]
+  for {set first 8} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set name [$driver getName]_split_[expr {$first / 8}]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    set pins {}
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+      lappend pins $iterm
+    }
+    place_at_centre $copy $pins
+  }
+  puts "cts: [$net getName] split into groups of eight"
+}
+
+# The tree builder clocks every gate at about the same time, but a gate's own
+# branch takes two to five levels, from 36 registers to 718. Each gated branch
+# whose mean arrival at the slow corner is more than 60 ps ahead of the free
+# registers gets buffers ahead of its gate.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set sinks [concat $sinks [clock_sinks [$output getNet]]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_late_arrival {iterms} {
+  set total 0.0
+  set count 0
+  foreach iterm $iterms {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set name "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"
+    set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set gates {}
+foreach iterm [clock_sinks [$block findNet clk_root]] {
+  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates [$iterm getInst]
+  }
+}
+set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set gate_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set free_mean [mean_late_arrival [clock_sinks [$block findNet clk_root]]]
+  set added 0
+  foreach gate $gates {
+    set lead [expr {$free_mean - [mean_late_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]}]
+    if {$lead <= 0.06} {
+      continue
+    }
+    for {set count 0} {$count < max(1, round($lead / 0.15))} {incr count} {
+      set input [$gate findITerm CLK]
+      set input_net [$input getNet]
+      set buffer [odb::dbInst_create $block $gate_buffer_master clock_gate_delay_$gate_buffers]
+      set net [odb::dbNet_create $block clock_gate_delayed_$gate_buffers]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm X] connect $net
+      $input connect $net
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      incr gate_buffers
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+}
+puts "cts: $gate_buffers buffers ahead of clock gates"
+
+# The port registers of each interface are balanced against the mean arrival
+# of all registers, from which their budgets count. A port register more than
+# 0.12 ns ahead of it at the slow corner gets a buffer of its own on its leaf
+# net, one for each leaf.
+estimate_parasitics -placement
+set all_pins [all_registers -rise_clock clk -edge_triggered -clock_pins]
+set total 0.0
+set core_pins {}
+foreach pin $all_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  dict set core_pins [get_full_name $pin] 1
+}
+set core_mean [expr {$total / [llength $all_pins]}]
+set early {}
+foreach patterns {rx_data* coef_* tone_* {tx_in* tx_out*} {scan_in* scan_out*}} {
+  set cells {}
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs]} {
+    set cells [concat $cells [get_fanout -from $inputs -endpoints_only -only_cells]]
+  }
+  if {[llength $outputs]} {
+    set cells [concat $cells [get_fanin -to $outputs -startpoints_only -only_cells]]
+  }
+  foreach cell $cells {
+    set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {[llength $pin] == 1 && [dict exists $core_pins [get_full_name $pin]] && [get_property $pin arrival_max_rise] < $core_mean - 0.12} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early [[$iterm getNet] getName] [get_full_name $pin]
+    }
+  }
+}
+set skew_buffers 0
+dict for {net_name pins} $early {
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [string map {\\ {}} $net_name]] \
+    -load_pins [get_pins [lsort -unique $pins]] -buffer_name port_skew_buffer_$skew_buffers -net_name port_skew_$skew_buffers
+  incr skew_buffers
+}
+puts [format "cts: %d port registers on %d leaves delayed by a buffer" [llength [concat {*}[dict values $early]]] $skew_buffers]
+
+# A buffer beside the pin buffer feeds one buffer for the delay lines, one for
+# the banks and one for the coefficient store, each driving a buffer beside
+# every macro of its group. One buffer for
+# eight banks gave 0.97 ns of slew at their clock pins, on a 0.38 ns limit.
+set sram_net [odb::dbNet_create $block sram_clock]
+$sram_net setSigType CLOCK
+set sram_buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer]
+[$sram_buffer findITerm A] connect $port_net
+[$sram_buffer findITerm X] connect $sram_net
+$sram_buffer setLocation [expr {$pin_x + 10 * $dbu}] $pin_y
+$sram_buffer setPlacementStatus PLACED
+
 foreach group {line bank coef} pattern {*delay_line* *measure_banks* *coef_store*} {
   set net [odb::dbNet_create $block sram_clock_$group]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$group]
-  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm A] connect $sram_net
   [$buffer findITerm X] connect $net
   set inputs {}
   set macros 0
@@ -80,56 +339,78 @@ foreach group {line bank coef} pattern {*delay_line* *measure_banks* *coef_store
   puts "cts: sram_clock_$group drives $macros macro buffers"
 }
 
-# The clock port drives the tree's root and the three SRAM buffers, which lie
-# up to 2 mm apart. A buffer at the pin takes that net from the port's driver.
-set port_net [odb::dbNet_create $block clk_port]
-$port_net setSigType CLOCK
-set port_buffer [odb::dbInst_create $block $buffer_master clock_port_buffer]
-foreach iterm [$clock_net getITerms] {
-  $iterm disconnect
-  $iterm connect $port_net
-}
-[$port_buffer findITerm A] connect $clock_net
-[$port_buffer findITerm X] connect $port_net
-foreach bpin [[$block findBTerm clk] getBPins] {
-  set pin_box [$bpin getBBox]
-}
-$port_buffer setLocation [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]
-$port_buffer setPlacementStatus PLACED
+# Spare cells are dont_touch from here on, so that no repair moves or resizes
+# one. The flops get it only now, since a dont_touch sink stops the tree builder.
+set_dont_touch [get_cells spare_*]
 
-# In shift mode both clock ports carry one tester clock, and the reg_clk tree,
-# with a hundred flops beside their pins, arrived 2.7 ns before the clk tree
-# (route-2): its paths into clk flops missed hold by up to 2.5 ns. Delay cells
-# ahead of its root bring its mean arrival up to that of clk.
-source /opt/signoff/sdc.tcl
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set core_arrival [mean_clock_arrival clk slow]
-set register_arrival [mean_clock_arrival reg_clk slow]
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set stages [expr {max(0, int(round(($core_arrival - $register_arrival) / 0.62)))}]
-set register_net [[$block findBTerm reg_clk] getNet]
+# In shift mode both clock ports carry one tester clock. Where the reg_clk tree,
+# with a hundred flops beside their pins, arrived first, its paths into clk
+# flops missed hold (route-2, and route-3 at the fast corner), and where it
+# arrives last, the paths from clk flops into its synchronizers would. Buffers
+# ahead of its root bring its mean arrival close to that of clk. The clk tree's
+# wires slow down less than cells at the slow corner, so the chain ends where
+# one more buffer would widen the larger of the two offsets. The buffers stand
+# west of the pass-through corridor.
+set corridor_left [$core_box xMax]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$core_box xMax] && [$box yMin] == [$core_box yMin] && [$box yMax] == [$core_box yMax]} {
+    set corridor_left [expr {min($corridor_left, [$box xMin])}]
+  }
+}
 foreach bpin [[$block findBTerm reg_clk] getBPins] {
   set pin_box [$bpin getBBox]
 }
+set register_net [[$block findBTerm reg_clk] getNet]
 set loads [$register_net getITerms]
+
+proc register_offsets {} {
+  estimate_parasitics -placement
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [expr {[mean_clock_arrival reg_clk $corner] - [mean_clock_arrival clk $corner]}]
+  }
+  return $offsets
+}
+
+proc widest {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 set driver_net $register_net
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set cell [odb::dbInst_create $block $delay_master reg_clk_delay_$stage]
-  set net [odb::dbNet_create $block reg_clk_delayed_$stage]
+set offsets [register_offsets]
+set stages 0
+while {$stages < 32} {
+  set cell [odb::dbInst_create $block $delay_master reg_clk_delay_$stages]
+  set net [odb::dbNet_create $block reg_clk_delayed_$stages]
   $net setSigType CLOCK
   [$cell findITerm A] connect $driver_net
   [$cell findITerm X] connect $net
-  $cell setLocation [expr {[$pin_box xMin] - (10 + 8 * $stage) * $dbu}] [$pin_box yMin]
+  $cell setLocation [expr {$corridor_left - (40 + 8 * ($stages % 16)) * $dbu}] \
+    [expr {[$pin_box yMin] - ($stages / 16) * 4 * $dbu}]
   $cell setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set next_offsets [register_offsets]
+  if {[widest $next_offsets] >= [widest $offsets]} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driver_net
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    break
+  }
   set driver_net $net
+  set offsets $next_offsets
+  incr stages
 }
-foreach iterm $loads {
-  $iterm disconnect
-  $iterm connect $driver_net
-}
-puts [format "cts: clk arrives at %.3f ns, reg_clk at %.3f ns, %d delay cells ahead of the reg_clk tree" \
-  $core_arrival $register_arrival $stages]
+estimate_parasitics -placement
+puts [format "cts: %d buffers ahead of the reg_clk tree, reg_clk %+.3f ns from clk at the slow corner, %+.3f at the fast corner" \
+  $stages {*}$offsets]
 
 global_connect
 legalize -max_displacement {300 100}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
@@ -36,7 +37,7 @@ proc repair_routed {} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin 0.03
+  repair_hold -hold_margin 0.03
   legalize -max_displacement {300 150}
   global_route -congestion_report_file $build/groute_repaired.rpt
   estimate_parasitics -global_routing

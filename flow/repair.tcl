@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 # Port budgets count from the mean arrival at the registers, which the
 # constraints can measure only when they are first read with the tree built.
@@ -17,7 +18,7 @@ set_max_delay 7.138 -through $round_gate
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 remove_buffer_chains cts
-repair_timing -hold -hold_margin 0.03
+repair_hold -hold_margin 0.03
 legalize -max_displacement {500 300}
 check_placement -verbose
 global_connect
