@@ -624,16 +624,99 @@ the chip's TopMetal2 straps cross them, at the pitch given in the integration no
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the west edge. The tree is built with a fanout of 8 and reaches the delay-line channels, the lanes,
-the fit band, the north-east control and the pass-through register rows in the corridor, with the units' clock gates
-in their branches. The SRAM clock pins are not leaves of that tree. They are fed from the clock port through three
-buffers of their own, one for the delay lines, one for the banks and one for the coefficient store, each driving a
-buffer beside every macro of its group, so each macro is clocked about 3 ns before the registers at its pins (run
-cts-1c). A buffer at the clock pin drives the tree's root and those three buffers. The macros need 0.92 ns of hold on their inputs
-and up to 6.9 ns from clock to output, so both the input hold and the read path gain from the early clock, while the
-registered inputs keep their 3.9 ns of setup. ``reg_clk`` enters on the east edge and serves only the register-domain side of the register port. Port
-budgets count from the mean clock arrival at the port registers, so the insertion delay does not enter them, but the
-skew among the registers of one interface does.
+``clk`` enters on the west edge at 825.6 um, in the gap between the two delay-line pairs, and the sinks of its
+register tree (6,222 flip-flops, the lockup latch and 11 clock gates) span nearly the whole core, from the pin
+channels at the west edge to the pass-through register in the corridor. A ``sg13g2_buf_16`` at the pin drives the
+trunk and the SRAM branch. The trunk runs east through the gap between the delay-line pairs and north towards the
+centre of the sinks' box (747, 1,123 um), with a ``sg13g2_buf_16`` every 400 um, and its last buffer drives the
+tree's root. The tree builder balances taps over the logic band, the pin channels and the corridor as one H-tree
+with ``sg13g2_buf_8`` every 200 um and leaves of at most eight sinks within 50 um, since the kit's fanout limit of 8
+binds clock nets too. Where it leaves a root of a short tree with 16 or 32 loads, the loads are split among copies of
+that buffer, so that no level is added.
+
+Each clock gate stands at the centre of its registers, and each gated branch has a tree of its own. The gates'
+branches take two to five levels, from 36 registers to 718, so a branch whose mean arrival is more than 60 ps ahead
+of the free registers gets buffers ahead of its gate, as long as its latest register stays 0.15 ns ahead of the
+latest free one. Port budgets count from the mean arrival of all registers, and a port register more than 0.12 ns
+ahead of that mean gets a buffer of its own on its leaf net.
+
+The targets follow from the period and from sign-off's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Reason
+   * - register insertion delay
+     - at most 2.5 ns at the slow corner
+     - The 5% early and late derates cost 10% of the unshared clock path on every setup and hold check, at most
+       0.25 ns or 3% of the period at 2.5 ns. The trunk takes three buffers, the 6,222 sinks five levels at a
+       fanout of 8, and a branch reaches up to 1,850 um from the root.
+   * - port registers of each interface (rx, coef, tone, tx, scan)
+     - within 0.25 ns of the mean arrival at every corner, with the flow's estimates
+     - Sign-off allows 0.5 ns with macros (3% of the period or 500 ps). The same channel registers read 0.33 ns
+       from the mean at placement and 0.91 ns at sign-off's extraction in run route-3, so half the limit is
+       left to the routed wires.
+   * - clock-pin slew
+     - at most 150 ps at the typical corner
+     - sign-off's limit
+   * - ``reg_clk`` mean arrival
+     - within 0.15 ns of that of ``clk`` at the slow and the fast corner
+     - In shift mode both ports carry one tester clock, and paths between the two domains keep their hold check
+       in both directions.
+
+``flow/clock_report.tcl`` (``make clock-report``) measures these at the slow, typical and fast corners, one corner
+in a session as sign-off times clocks, and fails on a missed target. On the database of the cts stage it gives the
+following (run cts-2, placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - insertion delay min / mean / max (ns)
+     - worst port register from the mean (ns)
+     - SRAM clock before the mean register (ns)
+     - worst clock-pin slew (ps)
+     - ``reg_clk`` mean from ``clk``'s (ns)
+   * - slow
+     - 2.084 / 2.256 / 2.448
+     - +0.135 (scan), +0.118 (rx)
+     - 0.929 to 1.415
+     - 162.6 (no limit at this corner)
+     - +0.119
+   * - typical
+     - 1.421 / 1.535 / 1.712
+     - +0.121 (scan), +0.090 (rx)
+     - 0.497 to 0.925
+     - 124.7
+     - -0.032
+   * - fast
+     - 1.027 / 1.118 / 1.278
+     - +0.118 (scan), +0.082 (rx)
+     - 0.253 to 0.643
+     - 104.0
+     - -0.093
+
+The SRAM clock pins are not leaves of that tree. A second ``sg13g2_buf_16`` beside the pin buffer drives one buffer
+for the delay lines, one for the banks and one for the coefficient store, each driving a buffer beside every macro
+of its group. The early clock E, the time by which a macro is clocked before the mean register, has a window. The
+macros need up to 0.92 ns of hold on their inputs, which the registers at their pins meet with their
+clock-to-output delay and E, and a read takes up to 6.9 ns of the 8.138 ns period, which E extends. A larger E
+takes as much from the setup of the registered inputs. With the tree of run cts-2, E is 0.93 ns for the banks to 1.42 ns for the delay lines at the slow corner, and 0.25 to 0.64 ns at the fast corner. The
+registered inputs then keep at least 2.23 ns of setup and the read registers at least 1.75 ns at the
+slow corner. The banks, at the far end of the SRAM branch from the pin, lie at the short end of the window: their
+inputs missed hold by up to 0.114 ns at the fast corner before repair (163 pins), and the cts stage's hold repair closes
+that on the data paths (+0.031 ns after it). A bank clock earlier by that margin would need a shorter branch
+from the pin, which the 1,300 um to the bank stacks does not allow.
+
+``reg_clk`` enters on the east edge and serves only the register-domain side of the register port, 97 flip-flops.
+Its own tree reaches them in about 0.6 ns, so a chain of ``sg13g2_buf_2`` ahead of its root brings its mean arrival
+to that of ``clk``. Delay cells slow down more at the slow corner than the ``clk`` tree, whose wires do not, and
+left ``reg_clk`` 0.52 ns early at the fast corner with its mean matched at the slow one (the flow's estimates on
+the cts database of run route-3). The chain
+ends where one more buffer would widen the larger of the two offsets, at 18 buffers. It stands west of
+the pass-through corridor, beside the register port.
 
 Spare cells
 ~~~~~~~~~~~

@@ -13,6 +13,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 set port_limit 0.25
 set slew_limit 0.150
 set insertion_limit 2.5
+set register_offset_limit 0.15
 
 # one corner in the session, as sign-off times clocks
 set corner_views {
@@ -102,6 +103,9 @@ set register_pins [register_pins reg_clk]
 lassign [spread $register_pins] register_min register_mean register_max
 say [format "reg_clk: %d registers, insertion delay min %.3f mean %.3f max %.3f ns, mean %+.3f ns from clk's" \
   [llength $register_pins] $register_min $register_mean $register_max [expr {$register_mean - $core_mean}]]
+if {abs($register_mean - $core_mean) > $register_offset_limit} {
+  miss [format "reg_clk mean %+.3f ns from clk's, over %.2f" [expr {$register_mean - $core_mean}] $register_offset_limit]
+}
 
 # port registers of each interface, against the mean of all clk registers
 set core_set {}

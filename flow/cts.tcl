@@ -175,7 +175,8 @@ foreach net [$block getNets] {
 # The tree builder clocks every gate at about the same time, but a gate's own
 # branch takes two to five levels, from 36 registers to 718. Each gated branch
 # whose mean arrival at the slow corner is more than 60 ps ahead of the free
-# registers gets buffers ahead of its gate.
+# registers gets buffers ahead of its gate, as long as its latest register
+# stays 0.15 ns ahead of the latest free one.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
@@ -200,18 +201,22 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-proc mean_late_arrival {iterms} {
+# mean and latest arrival at the flops among the sinks
+proc late_arrivals {iterms} {
   set total 0.0
+  set latest 0.0
   set count 0
   foreach iterm $iterms {
-    if {[[$iterm getMTerm] getName] ne "CLK"} {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     set name "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"
-    set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
     incr count
   }
-  return [expr {$total / $count}]
+  return [list [expr {$total / $count}] $latest]
 }
 
 set gates {}
@@ -224,10 +229,11 @@ set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set gate_buffers 0
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
-  set free_mean [mean_late_arrival [clock_sinks [$block findNet clk_root]]]
+  lassign [late_arrivals [clock_sinks [$block findNet clk_root]]] free_mean free_latest
   set added 0
   foreach gate $gates {
-    set lead [expr {$free_mean - [mean_late_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]}]
+    lassign [late_arrivals [clock_sinks [[$gate findITerm GCLK] getNet]]] gated_mean gated_latest
+    set lead [expr {min($free_mean - $gated_mean, $free_latest - $gated_latest - 0.15)}]
     if {$lead <= 0.06} {
       continue
     }

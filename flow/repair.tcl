@@ -20,6 +20,7 @@ repair_timing -setup -setup_margin 0.05
 remove_buffer_chains cts
 repair_hold -hold_margin 0.03
 legalize -max_displacement {500 300}
+clear_corridor
 check_placement -verbose
 global_connect
 

@@ -189,7 +189,17 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 0 router markers; DRC clean
      - 58% placed
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``route-2.rst`` (channels,
+   * - cts-2
+     - wt-clock branch
+     - clock tree and repair, placement parasitics
+     - -0.008
+     - -0.008
+     - +0.030
+     - not run
+     - not run
+     - 1,919,771 design (58%)
+
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the
