@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
@@ -45,7 +46,7 @@ foreach round {1 2} {
 # Hold inside an incremental route rerouted after every buffer and had not
 # finished 700 endpoints after 20 minutes, so it works on placement estimates.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03
+repair_hold -hold_margin 0.03
 legalize -max_displacement {300 150}
 global_route -congestion_report_file $build/groute_repaired.rpt
 estimate_parasitics -global_routing
