@@ -82,16 +82,15 @@ route: groute
 	  --inputs $(BUILD)/groute.odb $(SETUP) flow/route.tcl \
 	  --outputs $(BUILD)/route.odb -- $(OPENROAD) flow/route.tcl
 
-# Last setup and hold repair on extracted parasitics, rerouting the touched
-# nets. Not yet in the chain: its detailed route stopped with DRT-1010 (route-2).
+# setup, hold, slew and antenna repair on extracted parasitics, in rounds
 eco: route
-	$(STAGE) eco --build $(BUILD) \
+	$(STAGE) eco --build $(BUILD) $(SDC_FAULTS) \
 	  --inputs $(BUILD)/route.odb $(SETUP) flow/eco.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/eco.odb -- $(OPENROAD) flow/eco.tcl
 
-final: route
+final: eco
 	$(STAGE) final --build $(BUILD) \
-	  --inputs $(BUILD)/route.odb $(SETUP) flow/final.tcl \
+	  --inputs $(BUILD)/eco.odb $(SETUP) flow/final.tcl \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def -- $(OPENROAD) flow/final.tcl
 
 # The platform's layer file gets the LEF paths at run time, and the kit's cell

@@ -1,37 +1,126 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# Sign-off's views: the platform's cell Liberty at every corner it times, the
+# typical one too, since hold misses there as much as at the others.
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+define_corners slow typ fast
+foreach {corner cells memories} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+  foreach macro $macros {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$memories.lib
+  }
+}
+read_db $build/route.odb
+
+# sign-off's constraints, scan held off
 set ::clock_tree_built 1
-open_stage route
-set_dont_use $dont_use
+read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $dont_use
 source $root/flow/reports.tcl
 set block [ord::get_db_block]
 
-# The database keeps setRC.tcl's via resistances for estimates, so extraction
-# takes the kit's own again. The platform's rules are nominal, and capacitance
-# is scaled by 12% to the maximum and minimum RC corners.
-proc extract_corners {name} {
-  global kit platform build
-  set kit_db [odb::dbDatabase_create]
-  odb::read_lef $kit_db $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  foreach layer [[$kit_db getTech] getLayers] {
-    if {[$layer getType] eq "CUT"} {
-      [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
-    }
-  }
-  odb::dbDatabase_destroy $kit_db
-  set rules $platform/rcx_patterns.rules
-  define_process_corner -ext_model_index 0 $rules
-  extract_parasitics -ext_model_file $rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $build/${name}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef $build/${name}_fast.spef
-  read_spef -corner slow $build/${name}_slow.spef
-  read_spef -corner fast $build/${name}_fast.spef
+# wire estimates for the nets that repair makes
+source $platform/setRC.tcl
+foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
 }
 
-# pins and locations of every signal net, to find the nets that repair touches
+# Spares wait for a metal fix and are left as they stand. Their nets are kept
+# too: repair stops when it has to buffer at a pin that is dont_touch (RSZ-3006
+# on a spare flop's scan input).
+set spares [get_cells spare_*]
+set spare_nets [get_nets -of_objects [get_pins -of_objects $spares -filter "direction != internal"]]
+set_dont_touch $spares
+set_dont_touch $spare_nets
+puts "eco: [llength $spares] spares and [llength $spare_nets] of their nets dont_touch"
+
+# Extraction as sign-off runs it: its rules, its cut resistances, one raw SPEF
+# whose capacitance unit is scaled to 1.12 pF at the slow corner and 0.88 pF
+# at the fast one. The database keeps its own cut resistances.
+define_process_corner -ext_model_index 0 X
+proc extract_corners {name} {
+  global build
+  set tech [ord::get_db_tech]
+  set kept {}
+  foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+    set cut [$tech findLayer $layer]
+    lappend kept $cut [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach {cut ohms} $kept {
+    $cut setResistance $ohms
+  }
+  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $build/$name.spef > $build/${name}_$corner.spef
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+  file delete $build/$name.spef
+}
+
+# Shift mode times the register port crossings for hold, since both clocks
+# then carry the one tester clock in phase. The func session gets those checks
+# back for a hold pass, which matched sign-off's shift hold on route-3.
+proc shift_hold {script} {
+  unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  set result [uplevel 1 $script]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  return $result
+}
+
+proc worst_slack {corner side} {
+  set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+# the rounding carry-in path, held a nanosecond short during repair
+set round_tie [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
+set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
+proc hold_round_path {} {
+  global round_tie round_gate
+  set_case_analysis 1 $round_tie
+  set_max_delay 7.138 -through $round_gate
+}
+proc release_round_path {} {
+  global round_tie round_gate
+  unset_path_exceptions -through $round_gate
+  unset_case_analysis $round_tie
+}
+
+proc figures {round} {
+  global build
+  set setup [worst_slack slow max]
+  set tns [sta::total_negative_slack_cmd max]
+  set holds {}
+  foreach corner {slow typ fast} {
+    lappend holds [format %.3f [worst_slack $corner min]]
+  }
+  set shift [shift_hold {worst_slack fast min}]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set antennas [check_antennas -report_file $build/eco_antennas_$round.rpt]
+  report_round_path $build/eco_round_path_$round.rpt
+  set line [format "eco %s: setup %.3f ns tns %.3f ns, hold slow/typ/fast %s ns, shift hold fast %.3f ns, slew %d cap %d, antenna nets %d" \
+    $round $setup [sta::time_sta_ui $tns] [join $holds /] $shift $slews $caps $antennas]
+  if {$round > 0} {
+    append line [format ", %d nets rerouted, %d route markers, %d s" $::rerouted $::route_markers $::round_seconds]
+  }
+  puts $line
+  set stream [open $build/eco_rounds.txt a]
+  puts $stream $line
+  close $stream
+  return [list $setup $tns [tcl::mathfunc::min {*}$holds $shift] [expr {$slews + $caps}] $antennas]
+}
+
+# pins, locations and masters of every signal net
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -48,66 +137,228 @@ proc net_signatures {} {
   return $signatures
 }
 
-extract_corners route
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-
-# the rounding carry-in path, held a nanosecond short as in placement
-set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
-set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
-set_max_delay 7.138 -through $round_gate
-
-# repair on extracted parasitics, fill out of the way
-set before [net_signatures]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
+# The router draws its way onto a pin off the routing grid (the SRAM pins and
+# the ports) as a stub that ends in an extended point, turned by a wrong-way jog
+# on the same layer. When it rips up such a net in a later session to clear a
+# new wire's way, it merges that corner into one slanted segment and stops
+# (DRT-1010). The nets whose pin stub lies in or beside a global-route cell of a
+# new guide are routed afresh. Rerouting all of them, 3,750 nets through the
+# full channels, left 650,000 markers after the first pass.
+proc off_grid_nets {touched} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set columns [$grid getGridX]
+  set rows [$grid getGridY]
+  set dirty [dict create]
+  foreach net $touched {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set x0 [cell_of $columns [$box xMin]]
+      set x1 [cell_of $columns [$box xMax]]
+      set y0 [cell_of $rows [$box yMin]]
+      set y1 [cell_of $rows [$box yMax]]
+      for {set x [expr {$x0 - 1}]} {$x <= $x1 + 1} {incr x} {
+        for {set y [expr {$y0 - 1}]} {$y <= $y1 + 1} {incr y} {
+          dict set dirty $x,$y 1
+        }
+      }
+    }
   }
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint_ext] x y
+      if {[dict exists $dirty [cell_of $columns $x],[cell_of $rows $y]]} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
 }
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.02 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.02
-legalize -max_displacement {100 50}
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+
+# global-route cell holding a coordinate, from the grid's lines
+proc cell_of {lines value} {
+  set low 0
+  set high [expr {[llength $lines] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high + 1) / 2}]
+    if {[lindex $lines $middle] <= $value} {
+      set low $middle
+    } else {
+      set high [expr {$middle - 1}]
+    }
   }
-  set name [$net getName]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+  return $low
+}
+
+# Only new and resized cells move; the rest are locked for the legalizer and
+# placed again after it. A resized fixed flop moves and is fixed again.
+proc place_repaired {masters} {
+  global spares
+  set locked {}
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set unchanged [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+    if {$status eq "PLACED" && $unchanged} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {$status eq "FIRM" && !$unchanged} {
+      $inst setPlacementStatus PLACED
+      lappend fixed $inst
+    }
   }
-  # The router cannot read back its own wrong-way jogs at the ports
-  # (DRT-1010), so port nets are routed again as well.
-  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins] || [llength [$net getBTerms]] > 0} {
+  detailed_placement -max_displacement {100 50}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $fixed {
+    $inst setPlacementStatus FIRM
+  }
+  foreach spare $spares {
+    [sta::sta_to_db_inst $spare] setPlacementStatus FIRM
+  }
+  puts "eco: [llength $locked] cells locked, [llength $fixed] fixed cells moved"
+}
+
+proc route_changes {name} {
+  global build
+  detailed_route -output_drc $build/${name}_drc.rpt -droute_end_iter 20 -verbose 1
+  set ::route_markers [regexp -all -line {^violation type} [read_file $build/${name}_drc.rpt]]
+}
+
+proc read_file {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+proc eco_round {round} {
+  global block build
+  set start [clock seconds]
+
+  # fill out of the way
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set before [net_signatures]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Repair on the extracted parasitics. Placement estimates for the new nets
+  # stop repair inside an incremental route (EST-0104), so those nets have no
+  # wire until the next round's extraction.
+  global_route -start_incremental
+  hold_round_path
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+  remove_buffer_chains eco
+
+  # Hold repair buffers the scan inputs of spare flops too, which are then free
+  # for it; a spare that it resizes gets its own master back.
+  global spares spare_nets
+  unset_dont_touch $spares
+  unset_dont_touch $spare_nets
+  repair_timing -hold -hold_margin 0.05
+  shift_hold {repair_timing -hold -hold_margin 0.05}
+  set_dont_touch $spares
+  set_dont_touch $spare_nets
+  set restored 0
+  foreach spare $spares {
+    set inst [sta::sta_to_db_inst $spare]
+    set master [dict get $masters [$inst getName]]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  puts "eco $round: $restored spares restored"
+  release_round_path
+  place_repaired $masters
+
+  # new wires for every net whose pins changed or moved
+  set touched {}
+  set after [net_signatures]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr touched
+    lappend touched $net
+  }
+  global_route -end_incremental
+  set off_grid [off_grid_nets $touched]
+  foreach net $off_grid {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco $round: [llength $touched] nets rerouted, [llength $off_grid] more at pins off the grid"
+  set ::rerouted [expr {[llength $touched] + [llength $off_grid]}]
+
+  route_changes eco_$round
+
+  # Rerouted long nets can break the antenna rule again, so repair and route
+  # until the check is clean.
+  for {set pass 1} {$pass <= 4 && [check_antennas] > 0} {incr pass} {
+    repair_antennas -iterations 1
+    route_changes eco_${round}_antenna_$pass
+  }
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  set ::round_seconds [expr {[clock seconds] - $start}]
+}
+
+file delete $build/eco_rounds.txt
+extract_corners eco_0
+set last [figures 0]
+
+# Rounds while they gain: worst setup or hold better by 5 ps, or fewer
+# electrical or antenna misses.
+set rounds 3
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
+for {set round 1} {$round <= $rounds} {incr round} {
+  lassign $last setup tns hold electrical antennas
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $antennas == 0} {
+    break
+  }
+  eco_round $round
+  save_stage eco
+  extract_corners eco_$round
+  set now [figures $round]
+  lassign $now new_setup new_tns new_hold new_electrical new_antennas
+  set gained [expr {$new_setup > $setup + 0.005 || $new_hold > $hold + 0.005 || $new_electrical < $electrical || $new_antennas < $antennas}]
+  set last $now
+  if {!$gained} {
+    break
   }
 }
-puts "eco: $touched nets rerouted"
-global_route -end_incremental
-unset_path_exceptions -through $round_gate
-unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
-
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 20 -verbose 1
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-global_connect
-check_antennas -report_file $build/eco_antennas.rpt
 save_stage eco
 
-extract_corners eco
-report_round_path $build/eco_round_path.rpt
+# reports on the last extraction
 report_read_nets $build/eco_read_nets.rpt
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build/eco_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.rpt
+report_checks -path_delay max -path_group clk -group_path_count 20 -endpoint_path_count 1 -format end > $build/eco_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 -format full_clock_expanded > $build/eco_timing.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $build/eco_hold.rpt
+report_design_area
