@@ -24,6 +24,12 @@ set_dont_use $dont_use
 source $root/flow/reports.tcl
 set block [ord::get_db_block]
 
+# layers and reserves of the global-route stage
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
 # wire estimates for the nets that repair makes
 source $platform/setRC.tcl
 foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
@@ -34,7 +40,13 @@ foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
 # too: repair stops when it has to buffer at a pin that is dont_touch (RSZ-3006
 # on a spare flop's scan input).
 set spares [get_cells spare_*]
-set spare_nets [get_nets -of_objects [get_pins -of_objects $spares -filter "direction != internal"]]
+set spare_nets {}
+foreach pin [get_pins -of_objects $spares -filter "direction != internal"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && $net ne "NULL"} {
+    lappend spare_nets $net
+  }
+}
 set_dont_touch $spares
 set_dont_touch $spare_nets
 puts "eco: [llength $spares] spares and [llength $spare_nets] of their nets dont_touch"
@@ -137,68 +149,24 @@ proc net_signatures {} {
   return $signatures
 }
 
-# The router draws its way onto a pin off the routing grid (the SRAM pins and
-# the ports) as a stub that ends in an extended point, turned by a wrong-way jog
-# on the same layer. When it rips up such a net in a later session to clear a
-# new wire's way, it merges that corner into one slanted segment and stops
-# (DRT-1010). The nets whose pin stub lies in or beside a global-route cell of a
-# new guide are routed afresh. Rerouting all of them, 3,750 nets through the
-# full channels, left 650,000 markers after the first pass.
-proc off_grid_nets {touched} {
-  set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  set columns [$grid getGridX]
-  set rows [$grid getGridY]
-  set dirty [dict create]
-  foreach net $touched {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set x0 [cell_of $columns [$box xMin]]
-      set x1 [cell_of $columns [$box xMax]]
-      set y0 [cell_of $rows [$box yMin]]
-      set y1 [cell_of $rows [$box yMax]]
-      for {set x [expr {$x0 - 1}]} {$x <= $x1 + 1} {incr x} {
-        for {set y [expr {$y0 - 1}]} {$y <= $y1 + 1} {incr y} {
-          dict set dirty $x,$y 1
-        }
-      }
-    }
-  }
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
+# The router reaches a pin off the routing grid (the SRAM pins and the ports)
+# through a stub that ends in an extended point and turns by a wrong-way jog on
+# the same layer. When a later session rips up such a wire, to clear the way
+# for a new one beside it, the router merges the stub and the jog into one
+# slanted segment and stops (DRT-1010). Rerouting the nets on those pins only
+# moved the fault to their neighbours in the pin row, and rerouting all 3,750 of
+# them through the full channels left 650,000 markers after the first pass, so
+# a round routes every signal net again on the kept guides.
+proc clear_signal_wires {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op != $odb::dbWireDecoder_POINT_EXT} {
-        continue
-      }
-      lassign [$decoder getPoint_ext] x y
-      if {[dict exists $dirty [cell_of $columns $x],[cell_of $rows $y]]} {
-        lappend found $net
-        break
-      }
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
   }
-  return $found
-}
-
-# global-route cell holding a coordinate, from the grid's lines
-proc cell_of {lines value} {
-  set low 0
-  set high [expr {[llength $lines] - 1}]
-  while {$low < $high} {
-    set middle [expr {($low + $high + 1) / 2}]
-    if {[lindex $lines $middle] <= $value} {
-      set low $middle
-    } else {
-      set high [expr {$middle - 1}]
-    }
-  }
-  return $low
+  return $cleared
 }
 
 # Only new and resized cells move; the rest are locked for the legalizer and
@@ -292,35 +260,42 @@ proc eco_round {round} {
   release_round_path
   place_repaired $masters
 
-  # new wires for every net whose pins changed or moved
-  set touched {}
+  # nets whose pins changed or moved
+  set touched 0
   set after [net_signatures]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
-      continue
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      incr touched
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend touched $net
   }
   global_route -end_incremental
-  set off_grid [off_grid_nets $touched]
-  foreach net $off_grid {
-    odb::dbWire_destroy [$net getWire]
+  set ::rerouted [clear_signal_wires]
+  puts "eco $round: $touched nets changed, $::rerouted routed again"
+  if {[info exists ::env(ECO_KEEP)]} {
+    write_db $build/eco_${round}_repaired.odb
   }
-  puts "eco $round: [llength $touched] nets rerouted, [llength $off_grid] more at pins off the grid"
-  set ::rerouted [expr {[llength $touched] + [llength $off_grid]}]
-
   route_changes eco_$round
 
-  # Rerouted long nets can break the antenna rule again, so repair and route
-  # until the check is clean.
-  for {set pass 1} {$pass <= 4 && [check_antennas] > 0} {incr pass} {
-    repair_antennas -iterations 1
-    route_changes eco_${round}_antenna_$pass
+  # Rerouted long nets can break the antenna rule again, so diodes go in and
+  # the router runs again until the check is clean. That route is incremental
+  # and can meet DRT-1010 near the SRAM pins: the pass's diodes then come out.
+  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set cells [$inst getName] 1
+    }
+    repair_antennas -diode_only -iterations 1
+    if {[catch {route_changes eco_${round}_antenna_$pass} message]} {
+      set removed 0
+      foreach inst [$block getInsts] {
+        if {![dict exists $cells [$inst getName]]} {
+          odb::dbInst_destroy $inst
+          incr removed
+        }
+      }
+      puts "eco $round: antenna pass $pass stopped ($message), $removed diodes taken out"
+      break
+    }
   }
   filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   global_connect
