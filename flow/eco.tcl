@@ -307,8 +307,9 @@ extract_corners eco_0
 set last [figures 0]
 
 # Rounds while they gain: worst setup or hold better by 5 ps, or fewer
-# electrical or antenna misses.
-set rounds 3
+# electrical or antenna misses. Each round routes every signal net again (about
+# 30 minutes on 14 threads), so make runs one unless ECO_ROUNDS asks for more.
+set rounds 1
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
