@@ -11,7 +11,9 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place signoff route-picture picture clean
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place signoff route-picture picture clean \
+  respin-tree respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
+  respin-spares respin-checks
 
 ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
 
@@ -128,6 +130,71 @@ handoff: final
 	  --outputs $(HANDOFF)/iqc_engine_fast.lib $(HANDOFF)/iqc_engine_fast.spef -- \
 	  env HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl
 
+# Metal respin of both late changes on the base's final routed database. The
+# patches apply to a copy of the RTL, the bench and the synthesis script, and
+# that copy is synthesized for the equivalence checks.
+RESPIN := build/$(DESIGN)_respin
+RESPIN_TREE := $(RESPIN)/tree
+RESPIN_CONFIG := signoff/$(DESIGN)_respin.toml
+RESPIN_PATCHES := eco/round_half_up.patch eco/iteration_flags.patch eco/iteration_flags_bench.patch
+RESPIN_SYNTH := $(RESPIN_TREE)/build/$(DESIGN)/synth.v
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+respin-tree:
+	rm -rf $(RESPIN_TREE)/rtl $(RESPIN_TREE)/tb $(RESPIN_TREE)/flow
+	mkdir -p $(RESPIN_TREE)/flow
+	cp -r rtl tb $(RESPIN_TREE)/
+	cp flow/synth.tcl $(RESPIN_TREE)/flow/
+	for patch in $(RESPIN_PATCHES); do patch -s -p1 -d $(RESPIN_TREE) < $$patch || exit 1; done
+
+respin-synth: respin-tree
+	$(STAGE) respin_synth --build $(RESPIN) --inputs $(addprefix $(RESPIN_TREE)/,$(RTL)) $(RESPIN_TREE)/flow/synth.tcl \
+	  --outputs $(RESPIN_SYNTH) -- yosys -c $(RESPIN_TREE)/flow/synth.tcl
+
+respin-trace: final
+	$(STAGE) respin_trace --build $(RESPIN) --inputs $(BUILD)/final.odb eco/trace_nets.py eco/pair_registers.py \
+	  --outputs $(RESPIN)/traced_nets.txt -- $(PYTHON) eco/trace_nets.py $(BUILD)/final.odb $(CELL_LIB) --out $(RESPIN)/traced_nets.txt
+
+respin: respin-trace
+	$(STAGE) respin --build $(RESPIN) \
+	  --inputs $(BUILD)/final.odb $(RESPIN)/traced_nets.txt $(SETUP) eco/respin.tcl eco/round_half_up.tcl eco/iteration_flags.tcl $(SDC) \
+	  --outputs $(RESPIN)/final.odb $(RESPIN)/final.def $(RESPIN)/final.v $(RESPIN)/iteration_flags_flops.txt $(RESPIN)/respin_nets.txt -- \
+	  env FLOW_BUILD=$(RESPIN) RESPIN_BASE=$(BUILD)/final.odb $(OPENROAD) eco/respin.tcl
+
+respin-gds: respin
+	sed 's|<lef-files></lef-files>|$(foreach lef,$(LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(RESPIN)/klayout.lyt
+	$(STAGE) respin_gds --build $(RESPIN) --inputs $(RESPIN)/final.def $(RESPIN)/klayout.lyt --outputs $(RESPIN)/final.gds -- \
+	  env GDS_ALLOW_EMPTY='$(SRAM_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(RESPIN)/final.def -rd in_files="$(GDS_IN)" \
+	  -rd seal_file="" -rd out_file=$(RESPIN)/final.gds -rd tech_file=$(RESPIN)/klayout.lyt \
+	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
+
+# the respin's own checks: carry-in slack without case analysis, equivalence
+# with the patched RTL, base layers against the base's GDS, spares left
+respin-timing: respin
+	$(STAGE) respin_timing --build $(RESPIN) $(SDC_FAULTS) \
+	  --inputs $(RESPIN)/final.odb $(RESPIN)/iteration_flags_flops.txt $(SETUP) eco/respin_timing.tcl $(SDC) \
+	  --outputs $(RESPIN)/carry_in.rpt $(RESPIN)/final_slow.spef $(RESPIN)/final_fast.spef -- \
+	  env FLOW_BUILD=$(RESPIN) $(OPENROAD) eco/respin_timing.tcl
+
+respin-equivalence: respin respin-synth
+	env ECO_GOLD=$(RESPIN_SYNTH) ECO_GATE=$(RESPIN)/final.v ECO_FLOPS=$(RESPIN)/iteration_flags_flops.txt \
+	  ECO_WORK=$(RESPIN)/equivalence yosys -q -c eco/equivalence.tcl
+
+respin-xor: gds respin-gds
+	$(PYTHON) scripts/base_layer_xor.py $(BUILD)/final.gds $(RESPIN)/final.gds
+
+# the XOR must fail on the respin's GDS with one cell moved by a site
+respin-xor-fault: respin-gds
+	$(PYTHON) scripts/move_one_cell.py $(RESPIN)/final.gds $(RESPIN)/moved_cell.gds
+	if $(PYTHON) scripts/base_layer_xor.py $(BUILD)/final.gds $(RESPIN)/moved_cell.gds; then \
+	  echo "respin-xor-fault: the XOR passed a GDS with a moved cell"; exit 1; fi
+
+respin-spares: respin
+	$(LISTED) respin-spares-check -- $(PYTHON) scripts/check_spares.py $(RESPIN)/final.odb --tree --respin
+
+respin-checks: respin-timing respin-equivalence respin-xor respin-spares
+
 # feed points for static IR drop, generated from the grid and committed
 feed-points: floorplan
 	$(PYTHON) scripts/feed_points.py $(BUILD)/floorplan.odb signoff/$(DESIGN).power.toml
@@ -150,7 +217,7 @@ scan-place: place
 	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/place.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_place
 
 # sign-off of the routed design: the project's own checks, then the command
-signoff: gds handoff xcheck
+signoff: gds handoff xcheck respin-checks
 	$(LISTED) final-floorplan-check -- $(PYTHON) scripts/check_floorplan.py $(BUILD)/final.odb $(BUILD)/floorplan.odb
 	$(LISTED) final-spares-check -- $(PYTHON) scripts/check_spares.py $(BUILD)/final.odb --tree
 	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_final

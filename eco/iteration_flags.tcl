@@ -1,11 +1,3 @@
-source [file join [file dirname [info script]] .. flow setup.tcl]
-
-set input round_half_up
-if {[info exists ::env(ECO_INPUT)]} {
-  set input $::env(ECO_INPUT)
-}
-open_stage $input
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc register {name} {
@@ -35,29 +27,42 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Decoded signals of the base netlist, as read from place.v. Each is checked
-# against the cell that drives it, so that a different netlist stops here.
-proc existing {name master} {
-  global block
+# Decoded signals of the base netlist, found by eco/trace_nets.py as the nets
+# that compute them from the registers named there. Each is checked against
+# the cell that drove it in that search, so that another database stops here.
+set stream [open $build/traced_nets.txt]
+set traced [dict create]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] == 4} {
+    dict set traced [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $stream
+proc traced {signal} {
+  global block traced
+  if {![dict exists $traced $signal]} {
+    error "flags: $signal was not traced"
+  }
+  lassign [dict get $traced $signal] name driver_name master
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "flags: no net $name"
+    error "flags: no net $name for $signal"
   }
-  set driver [[driver $net] getMaster]
-  if {[$driver getName] ne $master} {
-    error "flags: $name is driven by [$driver getName], not $master"
+  set driver [driver $net]
+  if {[$driver getName] ne $driver_name || [[$driver getMaster] getName] ne $master} {
+    error "flags: $signal on $name is driven by [$driver getName] ([[$driver getMaster] getName]), not $driver_name ($master)"
   }
   return $net
 }
-set finish_n [existing _09608_ sg13g2_nand3_1]
-set below_limit [existing _09323_ sg13g2_o21ai_1]
-set not_converged [existing _09294_ sg13g2_nand2_1]
-set chain_select(0) [existing _09701_ sg13g2_nor2_1]
-set chain_select_n(1) [existing _09715_ sg13g2_inv_1]
-set chain_select(2) [existing _09710_ sg13g2_nor2_1]
-set chain_select_n(3) [existing _09361_ sg13g2_nand2_1]
-set status_address [existing _32141_ sg13g2_inv_1]
-set register_read [existing _32171_ sg13g2_nor2b_1]
+set finish_n [traced finish_n]
+set below_limit [traced below_limit]
+set not_converged [traced not_converged]
+set chain_select(0) [traced chain_select_0]
+set chain_select_n(1) [traced chain_select_n_1]
+set chain_select(2) [traced chain_select_2]
+set chain_select_n(3) [traced chain_select_n_3]
+set status_address [traced status_address]
+set register_read [traced register_read]
 
 # registers of the RTL
 set status_write [pin_net [register u_reg_file.status_write_reg] Q]
@@ -143,14 +148,38 @@ proc reset_net {flop} {
   return $best
 }
 
+# The port that clocks a flop through buffers and inverters of the tree alone,
+# or nothing where a clock gate or another cell with more inputs comes first
+proc clock_port {flop} {
+  set net [pin_net $flop CLK]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set source [driver $net]
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 # The flag flops, two in each cluster beside the status register, must share
 # the done bits' clock, which is the ungated core clock.
 set flops {spare_status_0_flop_0 spare_status_0_flop_1 spare_status_1_flop_0 spare_status_1_flop_1}
 for {set chain 0} {$chain < 4} {incr chain} {
   set flop($chain) [$block findInst [lindex $flops $chain]]
   set flag($chain) [pin_net $flop($chain) Q]
-  if {[pin_net $flop($chain) CLK] ne [pin_net [register u_loop_sequencer.done\[$chain\]_reg] CLK]} {
-    error "flags: [$flop($chain) getName] is not on the clock of the done bits"
+  set done_clock [clock_port [register u_loop_sequencer.done\[$chain\]_reg]]
+  if {$done_clock ne "clk" || [clock_port $flop($chain)] ne $done_clock} {
+    error "flags: [$flop($chain) getName] is not on the ungated clock of the done bits"
   }
 }
 
@@ -212,37 +241,3 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     [llength [dict get $clusters $cluster]] [join [dict get $clusters $cluster] ", "]]
 }
 puts "flags: [llength $taken] spare cells in [dict size $clusters] clusters"
-
-# timing of the new paths at placement parasitics
-estimate_parasitics -placement
-set flag_inputs {}
-set flag_clocks {}
-set read_inputs {}
-for {set chain 0} {$chain < 4} {incr chain} {
-  lappend flag_inputs [get_pins [$flop($chain) getName]/D]
-  lappend flag_clocks [get_pins [$flop($chain) getName]/CLK]
-  lappend read_inputs [get_pins [$read_register($chain) getName]/D]
-}
-report_checks -path_delay max -to $flag_inputs -group_path_count 4 -endpoint_path_count 1 -format full -digits 3 \
-  -fields {fanout cap slew} -corner slow > $build/iteration_flags_paths.rpt
-report_checks -path_delay max -through [get_nets {status_read status_rdata_*}] -group_path_count 4 -endpoint_path_count 1 \
-  -format full -digits 3 -fields {fanout cap slew} -corner slow >> $build/iteration_flags_paths.rpt
-report_checks -path_delay max -from $flag_clocks -through [get_nets status_rdata_*] -group_path_count 4 -endpoint_path_count 1 -format full -digits 3 -corner slow \
-  >> $build/iteration_flags_paths.rpt
-foreach {label pins} [list set $flag_inputs read $read_inputs] {
-  foreach {check corner} {max slow min fast} {
-    set worst Inf
-    foreach pin $pins {
-      set path [lindex [find_timing_paths -to $pin -path_delay $check -corner $corner] 0]
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    puts [format "flags: %s paths, worst %s slack %.3f ns at the %s corner" $label \
-      [expr {$check eq "max" ? "setup" : "hold"}] $worst $corner]
-  }
-}
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-save_stage iteration_flags
-write_verilog $build/iteration_flags.v

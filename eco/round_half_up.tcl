@@ -1,14 +1,10 @@
-source [file join [file dirname [info script]] .. flow setup.tcl]
-
-set input place
-if {[info exists ::env(ECO_INPUT)]} {
-  set input $::env(ECO_INPUT)
+# The carry-in gate is the only load of the kept tie-low, which is found by
+# its instance in the fit unit.
+set tie [$block findInst u_fit_unit.u_round_tie.u_tie]
+if {$tie eq "NULL" || [[$tie getMaster] getName] ne "sg13g2_tielo"} {
+  error "round: no kept tie-low u_fit_unit.u_round_tie.u_tie"
 }
-open_stage $input
-set block [ord::get_db_block]
-
-# the carry-in gate, the only load of the kept tie-low
-set enable [$block findNet u_fit_unit.round_enable]
+set enable [[$tie findITerm L_LO] getNet]
 set loads {}
 foreach iterm [$enable getITerms] {
   if {[$iterm isInputSignal]} {
@@ -16,10 +12,19 @@ foreach iterm [$enable getITerms] {
   }
 }
 if {[llength $loads] != 1} {
-  error "round: u_fit_unit.round_enable has [llength $loads] loads, not one"
+  error "round: [$enable getName] has [llength $loads] loads, not one"
 }
 set carry_pin [lindex $loads 0]
 set carry_gate [$carry_pin getInst]
+set inputs 0
+foreach iterm [$carry_gate getITerms] {
+  if {[$iterm isInputSignal]} {
+    incr inputs
+  }
+}
+if {$inputs != 2 || ![regexp {^sg13g2_(and2|nand2)_} [[$carry_gate getMaster] getName]]} {
+  error "round: the load of the tie-low is [$carry_gate getName] ([[$carry_gate getMaster] getName]), not a two-input AND"
+}
 set carry_box [$carry_gate getBBox]
 set x [expr {([$carry_box xMin] + [$carry_box xMax]) / 2}]
 set y [expr {([$carry_box yMin] + [$carry_box yMax]) / 2}]
@@ -42,17 +47,4 @@ $carry_pin disconnect
 $carry_pin connect $high_net
 puts [format "round: %s/%s moved to %s (%s), %.1f um away" [$carry_gate getName] [[$carry_pin getMTerm] getName] \
   [$high getName] [$high_net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
-
-# the carry-in path, now timed without case analysis
-estimate_parasitics -placement
-report_checks -path_delay max -through [get_cells [$carry_gate getName]] -format full_clock_expanded -digits 3 \
-  -fields {fanout cap slew} -corner slow > $build/round_half_up_path.rpt
-foreach corner {slow fast} {
-  set path [lindex [find_timing_paths -path_delay max -through [get_cells [$carry_gate getName]] -corner $corner] 0]
-  puts [format "round: carry-in slack %.3f ns at the %s corner" [get_property $path slack] $corner]
-}
-report_worst_slack -max -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-save_stage round_half_up
-write_verilog $build/round_half_up.v
+set round_gate [$carry_gate getName]
