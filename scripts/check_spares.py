@@ -40,6 +40,8 @@ NAME = re.compile(r"(spare_.+)_([a-z][a-z0-9]*)_(\d+)")
 
 failures = []
 TREE = False
+RESPIN = False
+used = {}
 
 
 def expect(condition, message, item):
@@ -115,6 +117,25 @@ def row_orients(block):
     return rows
 
 
+def in_use(inst, cluster, ties):
+    # a spare that a respin connected: a tie with a load outside its cluster,
+    # a flop with its data or reset off the ties, a gate with a load or an input off them
+    master = inst.getMaster().getName()
+    if master in TIES:
+        net = inst.findITerm(TIES[master]).getNet()
+        return net is not None and any(iterm.isInputSignal() and not iterm.getInst().getName().startswith(cluster + "_")
+                                       for iterm in net.getITerms())
+    pins = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
+    if master == FLOP:
+        return not tied(pins["D"], ties) or not tied(pins["RESET_B"], ties, "sg13g2_tiehi")
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and not tied(iterm, ties):
+            return True
+        if iterm.isOutputSignal() and iterm.getNet() is not None and len(iterm.getNet().getITerms()) > 1:
+            return True
+    return False
+
+
 def check_cluster(block, name, insts, rows):
     counts = {}
     for inst in insts:
@@ -124,8 +145,13 @@ def check_cluster(block, name, insts, rows):
         expect(have == want, f"{name} holds {have} {master}, the mix has {want}", "mix")
     ties = {inst.getName() for inst in insts if inst.getMaster().getName() in TIES}
     stitched = 0
+    free_flops = 0
     for inst in insts:
         master = inst.getMaster().getName()
+        if RESPIN and in_use(inst, name, ties):
+            used.setdefault(name, []).append(inst)
+        elif master == FLOP:
+            free_flops += 1
         expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED"), f"{inst.getName()} is {inst.getPlacementStatus()}, not FIRM", "placement")
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
@@ -142,8 +168,9 @@ def check_cluster(block, name, insts, rows):
                 expect(not inst.isDoNotTouch(), f"{inst.getName()} is dont_touch, which stops the clock tree builder", "dont-touch")
             pins = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
             expect(on_ungated_clock(pins["CLK"].getNet()), f"{inst.getName()} is not clocked from the ungated clk", "clock")
-            expect(tied(pins["RESET_B"], ties, "sg13g2_tiehi"), f"{inst.getName()} RESET_B is not tied high in its cluster", "ties")
-            expect(tied(pins["D"], ties), f"{inst.getName()} D is not tied in its cluster", "ties")
+            if inst not in used.get(name, []):
+                expect(tied(pins["RESET_B"], ties, "sg13g2_tiehi"), f"{inst.getName()} RESET_B is not tied high in its cluster", "ties")
+                expect(tied(pins["D"], ties), f"{inst.getName()} D is not tied in its cluster", "ties")
             scan_tied = tied(pins["SCE"], ties, "sg13g2_tielo") and tied(pins["SCD"], ties)
             chained = driver(pins["SCE"].getNet()) is not None and driver(pins["SCD"].getNet()) is not None and not tied(pins["SCE"], ties)
             expect(scan_tied or chained, f"{inst.getName()} has its scan pins neither tied nor in a chain", "scan")
@@ -151,14 +178,17 @@ def check_cluster(block, name, insts, rows):
         else:
             expect(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch", "dont-touch")
             for iterm in inst.getITerms():
-                if iterm.isInputSignal():
+                if iterm.isInputSignal() and inst not in used.get(name, []):
                     expect(tied(iterm, ties), f"{inst.getName()}/{iterm.getMTerm().getName()} is not tied in its cluster", "ties")
+    if RESPIN:
+        expect(free_flops == MIX[FLOP], f"{name} keeps {free_flops} unused flops of {MIX[FLOP]} after the respin", "flops")
     return stitched
 
 
 def check_area(block, clusters):
+    # spares that a respin used count as logic
     spare = sum(area(block, inst.getMaster()) for insts in clusters.values() for inst in insts)
-    other = 0.0
+    other = sum(area(block, inst.getMaster()) for insts in used.values() for inst in insts)
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getName().startswith(SKIPPED) or inst.getName().startswith("spare"):
@@ -242,9 +272,10 @@ def coverage(block, clusters):
 
 
 def main():
-    global TREE
-    arguments = [argument for argument in sys.argv[1:] if argument != "--tree"]
+    global TREE, RESPIN
+    arguments = [argument for argument in sys.argv[1:] if argument not in ("--tree", "--respin")]
     TREE = "--tree" in sys.argv[1:]
+    RESPIN = "--respin" in sys.argv[1:]
     path = Path(arguments[0] if arguments else "build/iqc_engine/place.odb")
     if not path.is_file():
         print(f"FAIL read: {path} does not exist")
@@ -266,6 +297,13 @@ def main():
     expect(sum(name.startswith("spare_status_") for name in clusters) >= 2, "fewer than two clusters beside the status register", "clusters")
     rows = row_orients(block)
     stitched = sum(check_cluster(block, name, insts, rows) for name, insts in sorted(clusters.items()))
+    if RESPIN:
+        for name, insts in sorted(used.items()):
+            kinds = ", ".join(NAME.fullmatch(inst.getName())[2] + "_" + NAME.fullmatch(inst.getName())[3] for inst in insts)
+            print(f"used: {name}, {len(insts)} cells: {kinds}")
+        print(f"used: {sum(len(insts) for insts in used.values())} spare cells in {len(used)} clusters by the respin")
+        clusters = {name: [inst for inst in insts if inst not in used.get(name, [])] for name, insts in clusters.items()}
+        clusters = {name: insts for name, insts in clusters.items() if insts}
     spare, other, share = check_area(block, clusters)
     points, worst_outside, misses, two_port, inside_worst, macros = coverage(block, clusters)
 
