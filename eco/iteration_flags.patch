@@ -82,14 +82,38 @@
    input  logic [3:0]       busy,
    input  logic [3:0]       freeze_request,
    input  logic [3:0]       frozen,
-@@ -122,8 +123,8 @@
+@@ -68,6 +69,7 @@
+   } target_t;
+ 
+   state_t      state;
++  logic        status_read;
+   target_t     target;
+   logic [1:0]  capture_page;
+   logic        region_register;
+@@ -122,7 +124,7 @@
      endcase
    end
  
 -  // status word, [15:12] reserved for the iteration-limit flags
--  assign status = {12'h000, active_chain, engine_active, init_busy, 4'h0, frozen, busy, done};
-+  // status word
-+  assign status = {12'h000, active_chain, engine_active, init_busy, limit_flags, frozen, busy, done};
++  // status word, whose bits 15 to 12 a status read takes from the iteration-limit flags
+   assign status = {12'h000, active_chain, engine_active, init_busy, 4'h0, frozen, busy, done};
  
    always_comb begin
-     register_rdata = '0;
+@@ -227,9 +229,17 @@
+           state <= IDLE;
+         end
+       endcase
++
++      if (status_read) begin
++        acc_rdata[15:12] <= limit_flags;
++      end
+     end
+   end
+ 
++  // A status read takes the iteration-limit flags into bits 15 to 12 apart
++  // from the register multiplexer, as the metal respin wires them.
++  assign status_read = (state == REGISTER) && !acc_write && (acc_addr[7:0] == 8'h05);
++
+   // configuration registers, clocked only by their writes
+   assign config_write = acc_valid && acc_write && (state == IDLE) && region_register;
+ 

@@ -90,16 +90,26 @@ foreach inst [$block getInsts] {
 # The nearest free spare of a kind is connected and its output given a new
 # net. Spare gates carry dont_touch, which is lifted for the edit.
 set taken {}
-proc spare_gate {kind near output connections} {
-  global block free taken
+proc nearest_free {kind near} {
+  global free
   lassign [centre $near] x y
   set distance Inf
+  set gate NULL
   foreach inst [dict get $free $kind] {
     lassign [centre $inst] u v
     if {hypot($u - $x, $v - $y) < $distance} {
       set distance [expr {hypot($u - $x, $v - $y)}]
       set gate $inst
     }
+  }
+  return [list $gate $distance]
+}
+
+proc spare_gate {kind near output connections} {
+  global block free taken
+  set gate [lindex [nearest_free $kind $near] 0]
+  if {$gate eq "NULL"} {
+    error "flags: no free spare $kind"
   }
   dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $gate]
   lappend taken $gate
@@ -210,8 +220,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
   [$flop($chain) findITerm RESET_B] connect $reset
 }
 
-# A status read leaves bits 15 to 12 of the read data at 0, so a multiplexer
-# in front of each of those read data registers inserts the flag.
+# A status read takes bits 15 to 12 of the read data from the flags, as the
+# changed RTL does apart from the register multiplexer, so a multiplexer in
+# front of each of those read data registers inserts the flag.
 set status_read_n [spare_gate nand [driver $status_address] status_read_n \
   [list A $status_address B $register_read]]
 set status_read [spare_gate inv [driver $status_address] status_read [list A $status_read_n]]
