@@ -172,7 +172,7 @@ respin-gds: respin
 # the respin's own checks: carry-in slack without case analysis, equivalence
 # with the patched RTL, base layers against the base's GDS, spares left
 respin-timing: respin
-	$(STAGE) respin_timing --build $(RESPIN) $(SDC_FAULTS) \
+	$(LISTED) respin-timing -- $(STAGE) respin_timing --build $(RESPIN) $(SDC_FAULTS) \
 	  --inputs $(RESPIN)/final.odb $(RESPIN)/iteration_flags_flops.txt $(SETUP) eco/respin_timing.tcl $(SDC) \
 	  --outputs $(RESPIN)/carry_in.rpt $(RESPIN)/final_slow.spef $(RESPIN)/final_fast.spef -- \
 	  env FLOW_BUILD=$(RESPIN) $(OPENROAD) eco/respin_timing.tcl
@@ -193,7 +193,7 @@ respin-xor-fault: respin-gds
 respin-spares: respin
 	$(LISTED) respin-spares-check -- $(PYTHON) scripts/check_spares.py $(RESPIN)/final.odb --tree --respin
 
-respin-checks: respin-timing respin-equivalence respin-xor respin-spares
+respin-checks: respin-timing respin-equivalence respin-xor respin-xor-fault respin-spares
 
 # feed points for static IR drop, generated from the grid and committed
 feed-points: floorplan

@@ -91,7 +91,7 @@ report_tns -digits 3
 
 # The specification asks for 1 ns of slow-corner setup slack on the carry-in.
 if {$slack(slow) < 1.0} {
-  puts [format "carry-in: FAIL, %.3f ns of slack at the slow corner, below 1 ns" $slack(slow)]
+  puts [format "FAIL carry-in: %s, %.3f ns of setup slack at the slow corner, below 1 ns" $round_gate $slack(slow)]
   exit 1
 }
 puts [format "carry-in: PASS, %.3f ns of slack at the slow corner" $slack(slow)]
