@@ -13,7 +13,7 @@ SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoi
 
 .PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place signoff route-picture picture clean \
   respin-tree respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
-  respin-spares respin-checks
+  respin-scan respin-spares respin-checks
 
 ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
 
@@ -170,7 +170,7 @@ respin-gds: respin
 	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
 # the respin's own checks: carry-in slack without case analysis, equivalence
-# with the patched RTL, base layers against the base's GDS, spares left
+# with the patched RTL, base layers against the base's GDS, scan shift, spares left
 respin-timing: respin
 	$(LISTED) respin-timing -- $(STAGE) respin_timing --build $(RESPIN) $(SDC_FAULTS) \
 	  --inputs $(RESPIN)/final.odb $(RESPIN)/iteration_flags_flops.txt $(SETUP) eco/respin_timing.tcl $(SDC) \
@@ -190,10 +190,13 @@ respin-xor-fault: respin-gds
 	if $(PYTHON) scripts/base_layer_xor.py $(BUILD)/final.gds $(RESPIN)/moved_cell.gds; then \
 	  echo "respin-xor-fault: the XOR passed a GDS with a moved cell"; exit 1; fi
 
+respin-scan: respin
+	$(PYTHON) scripts/scan_shift_sim.py $(RESPIN)/final.v $(BUILD)/scan_chains.txt --work $(RESPIN)/scan_shift
+
 respin-spares: respin
 	$(LISTED) respin-spares-check -- $(PYTHON) scripts/check_spares.py $(RESPIN)/final.odb --tree --respin
 
-respin-checks: respin-timing respin-equivalence respin-xor respin-xor-fault respin-spares
+respin-checks: respin-timing respin-equivalence respin-xor respin-xor-fault respin-scan respin-spares
 
 # feed points for static IR drop, generated from the grid and committed
 feed-points: floorplan
