@@ -153,8 +153,9 @@ Sign-off of the respin configuration ran with ``--only`` on the respin's databas
 Trial fixes
 -----------
 
-The first trace, with 512 random vectors, took the decode of register address 0x0B for 0x05. The project's equivalence check failed on ``acc_rdata[13]`` and ``acc_rdata[15]``. Inputs of up
-to 16 bits are now tried exhaustively.
+The first trace, with 512 random vectors, took the decode of register address 0x0B for 0x05, and the project's
+equivalence check failed on ``acc_rdata[13]`` and ``acc_rdata[15]``. Inputs of up to 16 bits are now tried
+exhaustively.
 
 Sign-off's equiv then failed on ``acc_rdata[15:12]``. It compares next states for every code of the register
 file's state register, and synthesis treated the codes outside the one-hot set differently from the multiplexer of
