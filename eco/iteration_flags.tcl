@@ -33,8 +33,8 @@ proc centre {inst} {
 set stream [open $build/traced_nets.txt]
 set traced [dict create]
 foreach line [split [read $stream] "\n"] {
-  if {[llength $line] == 4} {
-    dict set traced [lindex $line 0] [lrange $line 1 end]
+  if {[regexp {^(\S+) (\S+) (\S+) (\S+)$} $line match signal net driver master]} {
+    dict set traced $signal [list $net $driver $master]
   }
 }
 close $stream
