@@ -8,8 +8,8 @@ odb = "build/iqc_engine_respin/final.odb"
 gds = "build/iqc_engine_respin/final.gds"
 
 # A metal-only change of the base's final database: spares are connected and
-# nothing else moves. The logic changes by design, so it is proved by equiv
-# against the resynthesized RTL rather than kept here.
+# nothing else moves, so no exception is listed. The logic changes by design,
+# so it is proved by equiv against the resynthesized RTL rather than kept here.
 [frozen]
 start = "build/iqc_engine/final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
