@@ -6,16 +6,17 @@ stage hashes into a scratch build folder. ``make respin`` traces the decoded net
 database, runs ``eco/round_half_up.tcl`` and then ``eco/iteration_flags.tcl`` in one session of
 ``eco/respin.tcl``, routes the touched nets and writes the respin's database, DEF and netlist under
 ``build/iqc_engine_respin``. ``make respin-checks`` then streams its GDS, synthesizes a patched copy of the RTL and
-runs the carry-in report, the equivalence check, the base-layer XOR, the moved-cell XOR and the spare check. The
+runs the carry-in report, the equivalence check, the base-layer XOR, the moved-cell XOR, the scan shift
+simulation and the spare check. The
 route-3 database is only a stand-in for the base: it misses setup by 2.6 ns and has not been through the post-route
 repair, so its timing figures below are not the base revision's.
 
 .. code-block:: text
 
-   FLOW_THREADS=3 make -k respin-checks     trace 3 s, respin 654 s, checks about 3 minutes
+   FLOW_THREADS=4 make -k respin-checks     trace 3 s, respin 568 s, checks about 4 minutes
 
-The stage ran twice on the final scripts (1a425d5), in 489 s at four threads and in 654 s at three, and gave the
-same DEF both times.
+The last run was on the scripts of 10271f5. Earlier runs of the same changes, in 489 s at four threads and in 654 s
+at three, gave the same DEF, and the sign-off groups below ran on that database.
 
 Connections
 -----------
