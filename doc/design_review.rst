@@ -110,7 +110,8 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - An additional timing run of the base with ``round_enable`` set to 1 by case analysis, requiring 1 ns of
        setup slack at the slow corner.
      - ``report_round_path`` in the placement stage, with ``round_enable`` at 1 by case analysis, which placement
-       repair also holds (run place-1). The same report on the routed database at both corners, planned.
+       repair also holds (run place-1). The same report on the routed database at both corners, with extracted
+       parasitics, in the post-route repair stage, +1.212 ns slow and +5.354 ns fast (run eco-1, closure item C10).
    * - S4
      - A capture read from a chain that is not frozen can hang the register port.
      - medium
@@ -122,4 +123,10 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - low
      - Rows with spare clusters in the gaps between back-to-back macros. Every core point is measured, and only the
        centre bands of the two-port macros are listed as a miss.
-     - ``scripts/check_spares.py``, in CI (run place-1g and later).
+     - ``scripts/check_spares.py``, in CI (run place-1g and later). The centre bands (131.2 um) fail the script and
+       stand in the pending list, held there by ``scripts/listed.py`` (closure item C9).
+
+Closure items C1 to C10 of the routed design touch three findings. The read and write nets of the SRAM stacks (R5)
+detour round the macros after placement, which is where closure items C1, C4 and C6 found the setup, slew and
+capacitance misses of route-3 (``runs/correlation-1.rst``). The rounding path (R6, S3) is item C10, and the spare
+coverage of the two-port macros (R9, S5) is item C9.

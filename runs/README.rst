@@ -188,9 +188,8 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 0
      - 0 router markers; DRC clean
      - 58% placed
-
    * - cts-2
-     - wt-clock branch
+     - d82ca37
      - clock tree and repair, placement parasitics
      - -0.008
      - -0.008
@@ -198,8 +197,44 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - not run
      - not run
      - 1,919,771 design (58%)
+   * - correlation-1
+     - ac15666, on the databases of route-3
+     - re-timing only
+     - -2.040 at global route with the new layer values, -0.651 with the platform's, against -2.622 signed off
+     - -68.9 (was -5.4)
+     - -0.439 (was -0.894), -0.409 extracted
+     - not run
+     - not run
+     - unchanged
+   * - groute-6
+     - 896ff35 with one buffering round, on the cts database of b966236
+     - global route and repair, global-route parasitics
+     - -0.488 after setup repair with buffering; -2.160 once routed again in full
+     - -31.6 routed again
+     - -0.354
+     - 0
+     - not run
+     - 1,981,826 design (60%)
+   * - eco-1
+     - b3fe2c6 and 89ece61, on route.odb of route-3
+     - one post-route repair round, routed and filled; stage's own extraction as sign-off's
+     - -0.726 (from -2.622)
+     - -3.10 (from -57.5)
+     - +0.229 slow, -0.057 typical, -0.178 fast in func; -0.178 fast in shift
+     - 0
+     - 0 router markers, 0 antenna nets
+     - not recorded
+   * - respin-trial
+     - 476ac51, on final.odb of route-3
+     - metal respin routed, XOR, partial sign-off
+     - carry-in +0.893 without case analysis (1 ns needed)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router markers; base-layer XOR clean
+     - no cell added, moved or resized
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``route-2.rst`` (channels,
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the
