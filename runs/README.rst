@@ -190,8 +190,8 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 58% placed
 
    * - cts-2
-     - wt-clock branch
-     - clock tree and repair, placement parasitics
+     - d82ca37 with the corridor cleared after hold repair
+     - clock tree and repair, placement parasitics; global route -0.269 after repair
      - -0.008
      - -0.008
      - +0.030

@@ -105,10 +105,29 @@ Scan paths into SCD pins missing hold before repair, clock-tree databases, place
 
 The hold repair of the cts stage stopped with RSZ-3009 once the spare flops were dont_touch, on the scan input that
 feeds ``spare_109_flop_1``. ``flow/hold.tcl`` releases the spare flops for hold repair alone and stops the stage if
-one of them changed cell or place. Its hold cells on ``scan_in`` landed in the corridor (five cells by
-``scripts/check_floorplan.py`` on the cts database), so the stage clears the corridor after legalization as the
-place stage does.
+one of them changed cell or place. Its hold cells on ``scan_in`` landed in the corridor, five cells that
+``scripts/check_floorplan.py`` flagged on the cts database, so the stage now clears the corridor after legalization
+as the place stage does (12 cells moved), and the check passes there. ``scripts/check_spares.py`` wanted every
+spare flop free of dont_touch. It now wants that only before the tree and dont_touch after it, and fails on the cts
+database of route-3 (``spare_0_flop_0 is not dont_touch after the clock tree``) and passes on that of cts-2.
+
+``make groute`` on the cts-2 database (4 threads, 336 s) found no overflow (29.74% usage). Before its repair, with
+global-route parasitics, setup read -3.383 ns (TNS -135.9 ns, 212 endpoints) and hold -0.930 ns, where route-3's
+stage read -4.931 ns (TNS -207.7 ns, 293 endpoints) and -1.569 ns. After repair, on placement estimates as the stage
+reports, setup is -0.269 ns (TNS -0.539 ns, three endpoints) and hold +0.030 ns, against -0.055 ns and +0.026 ns in
+route-3. The three endpoints are lane ``diff_q`` registers fed by the delay-line read registers:
+
+.. code-block:: text
+
+   Startpoint: u_measure_path.line[1].delay_line.read_data[2]_reg
+   Endpoint: u_measure_path.lane[1].sdft_lane.diff_q[16]_reg
+      0.001    2.424 ^ u_measure_path.line[1].delay_line.read_data[2]_reg/CLK (sg13g2_sdfrbpq_1)
+      0.013   10.118 ^ u_measure_path.lane[1].sdft_lane.diff_q[16]_reg/CLK (sg13g2_sdfrbpq_1)
+     -0.269   slack (VIOLATED)
+
+The read register at the far end of its channel is clocked 0.44 ns after the lane register that captures its word.
+Its own input, the SRAM read, keeps 1.745 ns, so a leaf of its own earlier in the tree would move that margin to the
+lane paths. That was not tried.
 
 Not checked: sign-off's extraction of this tree, the routed skew, and shift-mode hold, which the flow does not time.
 The ``reg_clk`` offsets of about 0.1 ns leave shift-mode hold between the two domains to the paths' own delay.
-``scripts/check_spares.py`` fails on every spare flop being dont_touch after the tree, which its rule forbids.

@@ -135,7 +135,11 @@ def check_cluster(block, name, insts, rows):
             expect(inst.getOrient() == row[0], f"{inst.getName()} is {inst.getOrient()} on a {row[0]} row")
             expect((x - row[1]) % row[2] == 0, f"{inst.getName()} is off the site grid")
         if master == FLOP:
-            expect(not inst.isDoNotTouch(), f"{inst.getName()} is dont_touch, which stops the clock tree builder")
+            # dont_touch stops the tree builder, and from the tree on it keeps repair off the flops
+            if block.findInst("clock_port_buffer") is None:
+                expect(not inst.isDoNotTouch(), f"{inst.getName()} is dont_touch before the clock tree, which stops its builder")
+            else:
+                expect(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch after the clock tree")
             pins = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
             expect(on_ungated_clock(pins["CLK"].getNet()), f"{inst.getName()} is not clocked from the ungated clk")
             expect(tied(pins["RESET_B"], ties, "sg13g2_tiehi"), f"{inst.getName()} RESET_B is not tied high in its cluster")
