@@ -118,7 +118,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 1,853,240 design (56%)
    * - cts-1c
      - e44c305
-     - clock tree and repair, placement parasitics
+     - clock tree and repair, placement parasitics; global route -0.269 after repair (placement estimates)
      - -0.125
      - -0.125
      - +0.030
@@ -190,7 +190,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 58% placed
    * - cts-2
      - d82ca37
-     - clock tree and repair, placement parasitics
+     - clock tree and repair, placement parasitics; global route -0.269 after repair (placement estimates)
      - -0.008
      - -0.008
      - +0.030
