@@ -45,6 +45,29 @@ asserted at any time without regard to either clock. Each is released inside the
 synchronizer, so the chip needs no synchronizer of its own. The two resets are independent, and each may be asserted
 alone. With ``scan_mode`` at 1 the synchronizers are bypassed and the resets act directly.
 
+The chip's clock tree must allow for the block's insertion delay from the ``clk`` pin to its registers. Port
+budgets count from the mean arrival at the registers, so the chip balances its neighbours against that mean. The
+figures below are the flow's estimates on the clock-tree database with placement parasitics (run cts-2), not
+sign-off figures of a routed revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion delay min / mean / max (ns)
+     - SRAM clock pins before the mean register (ns)
+   * - slow
+     - 2.084 / 2.256 / 2.448
+     - 0.93 to 1.42
+   * - fast
+     - 1.027 / 1.118 / 1.278
+     - 0.25 to 0.64
+
+The SRAMs are clocked early from a branch of their own, ahead of the register tree, because their read data take
+most of a cycle. Their input hold is repaired inside the block. The ``reg_clk`` tree is matched to the mean of
+``clk`` within 0.15 ns at the slow and fast corners, so that in scan shift one tester clock on both pins serves
+both domains.
+
 Pass-through stage
 ------------------
 
@@ -102,6 +125,25 @@ Full scan has eight chains, balanced within 10%, with ``scan_in[i]`` and ``scan_
 functional mode both must be held at 0, and in the shift mode both at 1. The few register-domain flip-flops form the
 tail of one chain behind a lockup latch, and no chain ends on the first stage of a synchronizer. The spare flip-flops
 are in the chains. The chain lengths are taken from the scan insertion run.
+
+The last flip-flops of chain 5 are the 97 ``reg_clk`` flip-flops, behind one lockup latch (``sg13g2_dllrq_1``) that
+is transparent while ``clk`` is low, so ``scan_out[5]`` is timed against ``reg_clk``. The chains hold 789 to 790
+flip-flops each (run route-3).
+
+Fill and density
+----------------
+
+The block is filled with the kit's filler cells. It carries no metal fill, and the kit's density rules were not
+run on it, so metal fill and the density check belong to the chip.
+
+Metal respin
+------------
+
+The respin changes Metal1 and the layers above it only. Two register-map changes come with it. ``STATUS`` bits 15
+to 12 read the sticky iteration-limit flag of each chain, set when a loop of that chain stops at its iteration
+limit without converging and cleared by a write of ``STATUS`` with the chain's bit 3 to 0 set. The coefficient
+update rounds half up instead of truncating. Both are given in the interface specification's register map and in
+the specification's late changes.
 
 Hand-off views
 --------------
