@@ -33,8 +33,10 @@ set_max_delay 7.138 -through $round_gate
 # with buffering stopped with GRT-0229, and chained rebuffers stay because
 # remove_buffers crashes once the design is routed (GlobalRouter::removeNet).
 foreach round {1 2} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+  spares_released {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+  }
   legalize -max_displacement {300 150}
   global_route -congestion_report_file $build/groute_repaired_$round.rpt
   estimate_parasitics -global_routing
