@@ -39,6 +39,34 @@ foreach macro $macros {
 }
 read_db $build/$stage.odb
 set ::clock_tree_built 1
+
+# The flow's wire values are set per corner of a two-corner session. Here the
+# session has one corner, which takes the values of its own corner, and the
+# typical corner the slow values without their 12% capacitance scale.
+rename set_layer_rc flow_set_layer_rc
+rename set_wire_rc flow_set_wire_rc
+proc corner_values {command arguments} {
+  global corner
+  set index [lsearch -exact $arguments -corner]
+  if {$index < 0} {
+    return [$command {*}$arguments]
+  }
+  set wanted [lindex $arguments [expr {$index + 1}]]
+  set arguments [lreplace $arguments $index [expr {$index + 1}]]
+  if {$corner eq "typ" && $wanted eq "slow"} {
+    set capacitance [lsearch -exact $arguments -capacitance]
+    lset arguments [expr {$capacitance + 1}] [expr {[lindex $arguments [expr {$capacitance + 1}]] / 1.12}]
+  } elseif {$wanted ne $corner} {
+    return
+  }
+  $command {*}$arguments
+}
+proc set_layer_rc {args} {
+  corner_values flow_set_layer_rc $args
+}
+proc set_wire_rc {args} {
+  corner_values flow_set_wire_rc $args
+}
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
