@@ -47,8 +47,8 @@ alone. With ``scan_mode`` at 1 the synchronizers are bypassed and the resets act
 
 The chip's clock tree must allow for the block's insertion delay from the ``clk`` pin to its registers. Port
 budgets count from the mean arrival at the registers, so the chip balances its neighbours against that mean. The
-figures below are the flow's estimates on the clock-tree database with placement parasitics (run cts-2), not
-sign-off figures of a routed revision.
+figures below are the flow's estimates on the clock-tree database with placement parasitics, not
+sign-off figures of a routed revision (run route-5, ``make clock-report``).
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +57,14 @@ sign-off figures of a routed revision.
      - ``clk`` insertion delay min / mean / max (ns)
      - SRAM clock pins before the mean register (ns)
    * - slow
-     - 2.084 / 2.256 / 2.448
-     - 0.93 to 1.42
+     - 2.012 / 2.233 / 2.384
+     - 1.25 to 1.51
+   * - typical
+     - 1.254 / 1.385 / 1.478
+     - 0.75 to 0.92
    * - fast
-     - 1.027 / 1.118 / 1.278
-     - 0.25 to 0.64
+     - 0.818 / 0.910 / 0.964
+     - 0.47 to 0.59
 
 The SRAMs are clocked early from a branch of their own, ahead of the register tree, because their read data take
 most of a cycle. Their input hold is repaired inside the block. The ``reg_clk`` tree is matched to the mean of
