@@ -1,0 +1,65 @@
+route-5: the closure changes from the floorplan
+===============================================
+
+Route-5 (commit d6b8227, 14 threads) is the first run from the floorplan with the global-route estimate on
+sign-off's layer values (``runs/correlation-1.rst``), the clock tree from the floorplan (``runs/cts-2.rst``), every
+legalization clearing the corridor, spare cells dont_touch from the tree on, setup repair with buffering in two
+rounds at global route, and the post-route repair stage in the chain (``runs/eco-1.rst``).
+
+Global route
+------------
+
+The first attempt stopped in the global-route stage:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'spare_166_flop_0/SCD' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_measure_path.measure_banks.bank_data\[106\]
+
+A bank data net has a spare flop's scan input among its loads. The spare flops are now released for each repair
+command after the tree and resized back after it (``spares_released`` in ``flow/hold.tcl``); none was resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the global-route stage (global-route parasitics, slow)
+     - WNS (ns)
+     - TNS (ns)
+   * - before repair
+     - -11.681
+     - -581.1
+   * - repair round 1, routed again
+     - -4.878
+     - -41.9
+   * - repair round 2, routed again
+     - -4.227
+     - -35.2
+   * - hold repair and antenna diodes, stage's last report
+     - -3.797
+     - -29.8
+
+The worst endpoints are the bank write registers at the SRAM pins:
+
+.. code-block:: text
+
+   u_measure_path.measure_banks.macro_ren[1]_reg/D (sg13g2_sdfrbpq_1)   10.07   13.87   -3.80 (VIOLATED)
+   u_measure_path.measure_banks.macro_din[33]_reg/D (sg13g2_sdfrbpq_1)   10.07   13.27   -3.20 (VIOLATED)
+   u_measure_path.measure_banks.macro_addr[12]_reg/D (sg13g2_sdfrbpq_1)   10.07   13.06   -2.99 (VIOLATED)
+
+On ``macro_ren[1]`` an ``sg13g2_o21ai_1`` drives 483 fF with 7.1 ns of slew into a ``wire`` buffer that repair put
+on the far side of the stack. Repair places its buffers on Steiner estimates, and the routed net then detours round
+the macros; the second round did not take that net, although its capacitance is above the 300 fF limit. This is
+item C4 of the closure work and is open.
+
+Detailed route and post-route repair
+------------------------------------
+
+Detailed routing took 1,105 s, from 57 markers in the last rounds to none, with 105 nets over the antenna ratio.
+The post-route stage's extraction, as sign-off's, read before repair:
+
+.. code-block:: text
+
+   eco 0: setup -4.171 ns tns -28.000 ns, hold slow/typ/fast -0.677/-0.618/-0.547 ns, shift hold fast -0.547 ns, slew 57 cap 24, antenna nets 105
+
+against 350 slew and 214 capacitance misses on route-3, so the estimate change took most of the electrical misses
+at their cause.
