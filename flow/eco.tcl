@@ -236,7 +236,8 @@ proc eco_round {round} {
   hold_round_path
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
-  remove_buffer_chains eco
+  # chained rebuffers stay: removing them inside the incremental route stopped
+  # with GRT-0703 (route-5)
 
   # Hold repair buffers the scan inputs of spare flops too, which are then free
   # for it; a spare that it resizes gets its own master back.
