@@ -63,3 +63,16 @@ The post-route stage's extraction, as sign-off's, read before repair:
 
 against 350 slew and 214 capacitance misses on route-3, so the estimate change took most of the electrical misses
 at their cause.
+
+The first post-route round stopped after its setup repair (-4.171 to -2.841 ns on the stage's extraction, before
+hold repair and routing):
+
+.. code-block:: text
+
+   eco: 98 chained rebuffers removed
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The global-route stage no longer removes chained rebuffers (``remove_buffers`` crashes once the design is routed
+globally), so route-5 brought 98 of them into the post-route stage, where eco-1 on route-3 had none. Removing them
+inside the incremental route fails the same way, so they stay there too. Several long read-mux nets could not be
+rebuffered (``RSZ-0075 makeBufferedNet failed``), and ``macro_ren[1]`` stayed the worst endpoint.
