@@ -233,8 +233,17 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 0
      - 0 router markers; base-layer XOR clean
      - no cell added, moved or resized
+   * - route-5
+     - d6b8227 and d6add66
+     - detailed route; post-route round stopped in antenna repair (ODB-0373)
+     - -3.797 at global route; -4.171 extracted before post-route repair
+     - -29.8 at global route; -28.0 extracted
+     - -0.677 slow, -0.547 fast extracted
+     - 0
+     - 0 router markers, 105 antenna nets
+     - 1,950,818 design (59%) at global route
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-2.rst`` (channels,
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the

@@ -76,3 +76,38 @@ The global-route stage no longer removes chained rebuffers (``remove_buffers`` c
 globally), so route-5 brought 98 of them into the post-route stage, where eco-1 on route-3 had none. Removing them
 inside the incremental route fails the same way, so they stay there too. Several long read-mux nets could not be
 rebuffered (``RSZ-0075 makeBufferedNet failed``), and ``macro_ren[1]`` stayed the worst endpoint.
+
+With the chains kept, the round repaired, routed every signal net again in 17.6 minutes with no marker, and then
+stopped in its first antenna repair:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 117 net violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net u_measure_path.ingest.read_data\[71\]
+
+The stage makes the nets of the spare cells dont_touch for repair_design, and a diode on such a net cannot be
+connected. The antenna repair must release those nets as hold repair does. The round's figures after routing were
+not reached, so route-5 has no routed repair result, no final database and no sign-off run. The databases of
+route-3 remain the last ones signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-3 (signed off)
+     - route-5 (post-route stage's extraction, before repair)
+   * - setup WNS / TNS, slow (ns)
+     - -2.622 / -57.5
+     - -4.171 / -28.0
+   * - hold slow / typical / fast, func (ns)
+     - -0.378 / -0.393 / -0.381
+     - -0.677 / -0.618 / -0.547
+   * - slew / capacitance misses, slow
+     - 350 / 214
+     - 57 / 24
+   * - antenna nets
+     - 89
+     - 105
+   * - router markers
+     - 0
+     - 0

@@ -40,7 +40,7 @@ Closed since route-3, each at its stage:
 
 Open:
 
-- Run route-5 (commit d6b8227) carries all of the above from the floorplan. Its global-route stage reads -3.797 ns on global-route parasitics after two repair rounds, on the bank write registers at the SRAM pins (`macro_ren`, `macro_din`, `macro_addr`), whose input nets detour round the stacks after repair has placed their buffers. Its detailed route, post-route repair and whole sign-off had not finished when this README was written.
+- Run route-5 (commit d6b8227) carries all of the above from the floorplan (`runs/route-5.rst`). Its global-route stage reads -3.797 ns on global-route parasitics after two repair rounds, on the bank write registers at the SRAM pins (`macro_ren`, `macro_din`, `macro_addr`), whose input nets detour round the stacks after repair has placed their buffers. It routed in detail with no marker. Its post-route extraction read -4.171 ns setup and -0.677 ns hold before repair, but 57 slew and 24 capacitance misses against route-3's 350 and 214. The post-route round then stopped twice: removing chained rebuffers inside the incremental route (GRT-0703, now skipped), and antenna repair on a spare net that the stage holds dont_touch (ODB-0373, not fixed). Route-5 therefore has no final database and no sign-off run.
 - Post-route repair routes every signal net again, because the router cannot read back its own wrong-way jogs at off-grid pins once it rips them up (DRT-1010). Fast-corner hold fell from met to -0.178 ns during that route in eco-1, since the clock nets were routed again too.
 - The respin's carry-in path had 0.893 ns on route-3 against 1 ns, and its bench has no rounding test patch yet.
 - The whole sign-off of the base and the respin, the hand-off views of the respin and release 1.0.
