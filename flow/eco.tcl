@@ -213,6 +213,11 @@ proc read_file {path} {
   return $text
 }
 
+# The full route of a round moves clock wires too: on route-3, fast hold went
+# from +0.05 ns at repair to -0.178 ns once routed (runs/eco-1.rst), so hold is
+# repaired with a quarter nanosecond in hand.
+set hold_margin 0.25
+
 proc eco_round {round} {
   global block build
   set start [clock seconds]
@@ -244,8 +249,8 @@ proc eco_round {round} {
   global spares spare_nets
   unset_dont_touch $spares
   unset_dont_touch $spare_nets
-  repair_timing -hold -hold_margin 0.05
-  shift_hold {repair_timing -hold -hold_margin 0.05}
+  repair_timing -hold -hold_margin $::hold_margin
+  shift_hold {repair_timing -hold -hold_margin $::hold_margin}
   set_dont_touch $spares
   set_dont_touch $spare_nets
   set restored 0
@@ -285,7 +290,10 @@ proc eco_round {round} {
     foreach inst [$block getInsts] {
       dict set cells [$inst getName] 1
     }
+    # a diode on a spare's net would stop on its dont_touch (ODB-0373, route-5)
+    unset_dont_touch $spare_nets
     repair_antennas -diode_only -iterations 1
+    set_dont_touch $spare_nets
     if {[catch {route_changes eco_${round}_antenna_$pass} message]} {
       set removed 0
       foreach inst [$block getInsts] {
