@@ -187,7 +187,9 @@ proc place_repaired {masters} {
       lappend fixed $inst
     }
   }
-  detailed_placement -max_displacement {100 50}
+  # hold buffers at the register rows of the SRAM pins found no site within
+  # 100 um (DPL-0036 on route-5), so they may go as far as legalization does
+  detailed_placement -max_displacement {300 150}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
