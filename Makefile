@@ -13,7 +13,7 @@ SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoi
 
 .PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff route-picture picture clean \
   respin-tree respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
-  respin-scan respin-spares respin-checks
+  respin-scan respin-spares respin-checks respin-handoff
 
 ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
 
@@ -118,16 +118,19 @@ gds: final
 # abstract, the netlist and the constraints.
 HANDOFF := $(BUILD)/handoff
 
-handoff: final
+handoff: final gds
 	$(STAGE) handoff_slow --build $(BUILD) $(SDC_FAULTS) \
 	  --inputs $(BUILD)/final.odb $(SETUP) flow/handoff.tcl $(SDC) \
 	  --outputs $(HANDOFF)/iqc_engine.lef $(HANDOFF)/iqc_engine.v $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
 	    $(HANDOFF)/iqc_engine_slow.lib $(HANDOFF)/iqc_engine_slow.spef -- \
 	  env HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl
-	$(STAGE) handoff_fast --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/final.odb $(SETUP) flow/handoff.tcl $(SDC) \
-	  --outputs $(HANDOFF)/iqc_engine_fast.lib $(HANDOFF)/iqc_engine_fast.spef -- \
-	  env HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl
+	for corner in typ fast; do \
+	  $(STAGE) handoff_$$corner --build $(BUILD) $(SDC_FAULTS) \
+	    --inputs $(BUILD)/final.odb $(SETUP) flow/handoff.tcl $(SDC) \
+	    --outputs $(HANDOFF)/iqc_engine_$$corner.lib $(HANDOFF)/iqc_engine_$$corner.spef -- \
+	    env HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(HANDOFF)/iqc_engine.gds
 
 # Metal respin of both late changes on the base's final routed database. The
 # patches apply to a copy of the RTL, the bench and the synthesis script, and
@@ -159,6 +162,16 @@ respin: respin-trace
 	  --inputs $(BUILD)/final.odb $(RESPIN)/traced_nets.txt $(SETUP) eco/respin.tcl eco/round_half_up.tcl eco/iteration_flags.tcl $(SDC) \
 	  --outputs $(RESPIN)/final.odb $(RESPIN)/final.def $(RESPIN)/final.v $(RESPIN)/iteration_flags_flops.txt $(RESPIN)/respin_nets.txt -- \
 	  env FLOW_BUILD=$(RESPIN) RESPIN_BASE=$(BUILD)/final.odb $(OPENROAD) eco/respin.tcl
+
+# the respin's views, one session a corner as for the base
+respin-handoff: respin-gds
+	for corner in slow typ fast; do \
+	  $(STAGE) respin_handoff_$$corner --build $(RESPIN) $(SDC_FAULTS) \
+	    --inputs $(RESPIN)/final.odb $(SETUP) flow/handoff.tcl $(SDC) \
+	    --outputs $(RESPIN)/handoff/iqc_engine_$$corner.lib $(RESPIN)/handoff/iqc_engine_$$corner.spef -- \
+	    env FLOW_BUILD=$(RESPIN) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; \
+	done
+	cp $(RESPIN)/final.gds $(RESPIN)/handoff/iqc_engine.gds
 
 respin-gds: respin
 	sed 's|<lef-files></lef-files>|$(foreach lef,$(LEFS),<lef-files>$(lef)</lef-files>)|' \
@@ -195,7 +208,7 @@ respin-scan: respin
 respin-spares: respin
 	$(LISTED) respin-spares-check -- $(PYTHON) scripts/check_spares.py $(RESPIN)/final.odb --tree --respin
 
-respin-checks: respin-timing respin-equivalence respin-xor respin-xor-fault respin-scan respin-spares
+respin-checks: respin-timing respin-equivalence respin-xor respin-xor-fault respin-scan respin-spares respin-handoff
 
 # feed points for static IR drop, generated from the grid and committed
 feed-points: floorplan

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # A timing model written with both corners loaded takes the slow corner's
 # delays, so each corner has a session of its own and read_views is not used.
 set corner $::env(HANDOFF_CORNER)
-set libraries [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
+set libraries [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
@@ -25,22 +25,15 @@ if {$corner eq "slow"} {
   file copy -force $root/constraints/func.sdc $root/constraints/shift.sdc $handoff
 }
 
-# The database keeps the via resistances that setRC.tcl gave for estimates,
-# so extraction takes the kit's own values again.
-set kit_db [odb::dbDatabase_create]
-odb::read_lef $kit_db $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-foreach layer [[$kit_db getTech] getLayers] {
-  if {[$layer getType] eq "CUT"} {
-    [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
-  }
+# Extraction as sign-off runs it (runs/eco-1.rst): the kit's rules, its cut
+# resistances, and capacitance scaled by 12% up for the slow view and down for
+# the fast one.
+foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-
-# The platform's rules are nominal. Capacitance is scaled to the maximum RC
-# corner for the slow view and to the minimum one for the fast view, by the
-# 12% that sign-off timing applies to the same rules.
-set rules $platform/rcx_patterns.rules
-set scale [dict get {slow 1.12 fast 0.88} $corner]
-define_process_corner -ext_model_index 0 $rules
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 adjust_rc -cc_factor $scale -gndc_factor $scale
 write_spef $handoff/iqc_engine_$corner.spef
