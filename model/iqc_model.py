@@ -16,6 +16,9 @@ STEP_RESET = 64
 LEVEL_RESET = 2684
 ITER_LIMIT_RESET = 8
 
+# the coefficient update truncates in the base and rounds half up in the metal respin
+ROUND_ENABLE = False
+
 COSINE = np.array([twiddle(p)[0] for p in range(WINDOW)], dtype=np.int64)
 SINE = np.array([twiddle(p)[1] for p in range(WINDOW)], dtype=np.int64)
 PROJECTION, PROJECTION_SHIFT = projection_table()

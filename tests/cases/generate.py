@@ -203,12 +203,14 @@ def closed_loop(lanes, cosine, phases, imbalance):
     write_hex("fe_imbalance.hex", 32, taps)
 
     limit = LOOP_ITERATION_LIMIT
-    lines = ["STEP, LEVEL, ITER_LIMIT, MEAS_SHIFT, loopback delay, LANES",
+    update = "rounded half up" if model.ROUND_ENABLE else "truncating"
+    lines = [f"STEP, LEVEL, ITER_LIMIT, MEAS_SHIFT, loopback delay, LANES, update {update}",
              LOOP_STEP, model.LEVEL_RESET, limit, model.MEAS_SHIFT_RESET, LOOPBACK_DELAY, lanes]
     summary = []
     for chain in range(model.CHAINS):
         front_end = model.FrontEnd(cosine, phases, imbalance, LOOPBACK_DELAY)
-        result = model.run_loop(front_end, chain, [0] * 64, step=LOOP_STEP, iteration_limit=limit, lanes=lanes)
+        result = model.run_loop(front_end, chain, [0] * 64, step=LOOP_STEP, iteration_limit=limit, lanes=lanes,
+                                rounding=model.ROUND_ENABLE)
         residuals = result["residuals"]
         lines.append(f"chain {chain}: outcome, residual, link word count, residuals, link words")
         lines.append((int(result["converged"]) << 8) | result["iterations"])
