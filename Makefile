@@ -12,10 +12,10 @@ SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
 .PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff route-picture picture clean \
-  respin-tree respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
+  respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks
 
-ci: model-test cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
+ci: model-test cases respin-cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
 
 # model and generated inputs
 model-test:
@@ -130,21 +130,28 @@ handoff: final
 	  env HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl
 
 # Metal respin of both late changes on the base's final routed database. The
-# patches apply to a copy of the RTL, the bench and the synthesis script, and
-# that copy is synthesized for the equivalence checks.
+# patches apply to a copy of the RTL, the bench, the model and its cases and the
+# synthesis script, and that copy is synthesized for the equivalence checks.
 RESPIN := build/$(DESIGN)_respin
 RESPIN_TREE := $(RESPIN)/tree
 RESPIN_CONFIG := signoff/$(DESIGN)_respin.toml
-RESPIN_PATCHES := eco/round_half_up.patch eco/iteration_flags.patch eco/iteration_flags_bench.patch
+RESPIN_PATCHES := eco/round_half_up.patch eco/round_half_up_bench.patch eco/iteration_flags.patch eco/iteration_flags_bench.patch
 RESPIN_SYNTH := $(RESPIN_TREE)/build/$(DESIGN)/synth.v
 CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 respin-tree:
-	rm -rf $(RESPIN_TREE)/rtl $(RESPIN_TREE)/tb $(RESPIN_TREE)/flow
+	rm -rf $(RESPIN_TREE)/rtl $(RESPIN_TREE)/tb $(RESPIN_TREE)/flow $(RESPIN_TREE)/model $(RESPIN_TREE)/tests
 	mkdir -p $(RESPIN_TREE)/flow
-	cp -r rtl tb $(RESPIN_TREE)/
+	cp -r rtl tb model tests $(RESPIN_TREE)/
 	cp flow/synth.tcl $(RESPIN_TREE)/flow/
 	for patch in $(RESPIN_PATCHES); do patch -s -p1 -d $(RESPIN_TREE) < $$patch || exit 1; done
+
+# the patched cases against the patched model
+respin-cases: respin-tree
+	rm -rf $(RESPIN)/cases
+	cp -r $(RESPIN_TREE)/tests/cases $(RESPIN)/cases
+	$(PYTHON) $(RESPIN_TREE)/tests/cases/generate.py
+	diff -r -x __pycache__ $(RESPIN)/cases $(RESPIN_TREE)/tests/cases
 
 respin-synth: respin-tree
 	$(STAGE) respin_synth --build $(RESPIN) --inputs $(addprefix $(RESPIN_TREE)/,$(RTL)) $(RESPIN_TREE)/flow/synth.tcl \
@@ -195,7 +202,7 @@ respin-scan: respin
 respin-spares: respin
 	$(LISTED) respin-spares-check -- $(PYTHON) scripts/check_spares.py $(RESPIN)/final.odb --tree --respin
 
-respin-checks: respin-timing respin-equivalence respin-xor respin-xor-fault respin-scan respin-spares
+respin-checks: respin-cases respin-timing respin-equivalence respin-xor respin-xor-fault respin-scan respin-spares
 
 # feed points for static IR drop, generated from the grid and committed
 feed-points: floorplan

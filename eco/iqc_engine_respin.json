@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/iqc_engine_respin/tree/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -77,7 +77,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "model/iqc_model.py",
+  "model": "build/iqc_engine_respin/tree/model/iqc_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
