@@ -222,7 +222,11 @@ Not run
 -------
 
 The whole sign-off of the respin was not run: gatesim, coverage, mutants, the timing groups, grid, power, IR drop
-and the decks are open. The bench needs the rounding test patch (the fit run against the rounding words, and a loop
-case generated with rounding). The jumper antenna repair and the oblique-wire step did not trigger and are
-untested. Other nets are not held during detailed routing, so the router moved 53 of them, 28 clock nets among
-them.
+and the decks are open. The bench's rounding patch (``eco/round_half_up_bench.patch``, applied after the rounding
+patch) sets ``ROUND_ENABLE`` in the patched model and carries the loop case generated with it, in which 72 of the
+192 link words of chain 1 differ from the truncating loop. The fit and links runs compare the rounding words of the
+fit cases. Design and bench on the patched RTL now pass 14 of 14 (``build/signoff/bench-1``). The same bench on the
+RTL without the rounding patch fails ``workload``, ``fit`` and ``links`` on link words one code below the rounding
+model's, 11 of 14 (``build/signoff/bench-fault-1``), and the base bench still passes 13 of 13 on the truncating
+words (``build/signoff/base-bench-1``). The jumper antenna repair and the oblique-wire step did not trigger and are
+untested. Other nets are not held during detailed routing, so the router moved 53 of them, 28 clock nets among them.

@@ -42,7 +42,7 @@ Open:
 
 - Run route-5 (commit d6b8227) carries all of the above from the floorplan (`runs/route-5.rst`). Its global-route stage reads -3.797 ns on global-route parasitics after two repair rounds, on the bank write registers at the SRAM pins (`macro_ren`, `macro_din`, `macro_addr`), whose input nets detour round the stacks after repair has placed their buffers. It routed in detail with no marker. Its post-route extraction read -4.171 ns setup and -0.677 ns hold before repair, but 57 slew and 24 capacitance misses against route-3's 350 and 214. The post-route round then stopped twice: removing chained rebuffers inside the incremental route (GRT-0703, now skipped), and antenna repair on a spare net that the stage holds dont_touch (ODB-0373, not fixed). Route-5 therefore has no final database and no sign-off run.
 - Post-route repair routes every signal net again, because the router cannot read back its own wrong-way jogs at off-grid pins once it rips them up (DRT-1010). Fast-corner hold fell from met to -0.178 ns during that route in eco-1, since the clock nets were routed again too.
-- The respin's carry-in path had 0.893 ns on route-3 against 1 ns, and its bench has no rounding test patch yet.
+- The respin's carry-in path had 0.893 ns on route-3 against 1 ns.
 - The whole sign-off of the base and the respin, the hand-off views of the respin and release 1.0.
 
 ## RTL freeze
@@ -63,7 +63,7 @@ The RTL is frozen at commit 5494810, the last commit to change `rtl/`. A later c
 - `scripts/scan_shift_sim.py`, which shifts a pattern through all eight chains of the placed netlist in Icarus;
 - a check that `signoff/iqc_engine.power.toml` matches its generator, `scripts/feed_points.py`.
 
-`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route repair (`make eco`, one round unless `ECO_ROUNDS` asks for more), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation) and the whole `signoff run` of the base. It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets. `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads (`FLOW_THREADS`), and its results repeat at that count; route-5 was run with 14.
+`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route repair (`make eco`, one round unless `ECO_ROUNDS` asks for more), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation) and the whole `signoff run` of the base. It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets. `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads (`FLOW_THREADS`), and its results repeat at that count; route-5 was run with 14.
 
 ## Tools
 
