@@ -151,6 +151,27 @@ foreach lower $macro_list {
   }
 }
 
+# The bank stacks' back edges face south, and no signal layer crosses a macro
+# upright, so a net from logic south of the stacks to a bank's port registers
+# runs east round them and back west along the channel. On route-5 global
+# placement put bank control south of bank 0, and the net to macro_ren[1]
+# detoured with 483 fF and 7.1 ns of slew, -3.80 ns at global route where
+# placement estimates read the path met. With the band under the stacks blocked
+# (groute-6), the same logic went into the bay above the delay lines east of
+# the coefficient store, and macro_men[0] read -1.77 ns the same way. Both keep
+# logic out of global placement, like the channels, so that it stands east of
+# the stacks at the channel mouths, and take only the coefficient store's port
+# registers, spares and later buffers.
+set bank_south [tcl::mathfunc::min {*}[lmap bank $banks {expr {[[$bank getBBox] yMin] / double($dbu)}}]]
+set bank_east [tcl::mathfunc::max {*}[lmap bank $banks {expr {[[$bank getBBox] xMax] / double($dbu)}}]]
+set store_box [$coefficients getBBox]
+set store_north [expr {[$store_box yMax] / double($dbu)}]
+set line_north [expr {[[[lindex $delay_lines end] getBBox] yMax] / double($dbu)}]
+blockage $core_left [expr {$store_north + $pin_halo}] [expr {$bank_east + $edge_halo}] [expr {$bank_south - $edge_halo}]
+blockage [expr {[$store_box xMax] / double($dbu) + $edge_halo}] [expr {$line_north + $edge_halo}] [expr {$bank_east + $edge_halo}] [expr {$store_north + $pin_halo}]
+puts [format "macros: logic kept out south of the banks from %.1f to %.1f um, west of %.1f um" \
+  [expr {$line_north + $edge_halo}] [expr {$bank_south - $edge_halo}] [expr {$bank_east + $edge_halo}]]
+
 # No row under a macro or within its pin halo, so that no rail or rail via
 # stack lies over a macro or beside its pins (route-2). Rows are cut before any
 # cell is placed, since a row that holds one is not cut.
