@@ -1,0 +1,75 @@
+route-7: bank control at the channel mouths
+============================================
+
+Route-7 (commit 5e51aea; floorplan to global route at 6 threads, detailed route and later stages at 14) is route-5
+with one floorplan change: logic is kept out of global placement south of the bank stacks. Groute-6 was the first
+attempt at it.
+
+Cause
+-----
+
+On route-5 the worst endpoint at global route was ``macro_ren[1]_reg`` of bank 1, at -3.797 ns. Its driver, an
+``sg13g2_o21ai_1``, stood at (130, 1361) in the band between the coefficient store and bank 0, and the register at
+its pin at (130, 1656), north of bank 0. No signal layer crosses a macro upright, so the net ran east through the
+column gap and back west, 483 fF with 7.1 ns of slew. Placement estimates read the same path met, since a Steiner
+tree crosses the macro. Global placement puts bank control at the centre of its pins, and the port registers of
+the west column pull it under the stacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floorplan change
+     - global-route WNS before repair, after round 1, after round 2, stage's end (ns)
+     - TNS at the end (ns)
+     - hold at the end (ns)
+     - wire length (um)
+   * - route-5
+     - none
+     - -11.681, -4.878, -4.227, -3.797
+     - -29.8
+     - -0.524
+     - 5,889,866
+   * - groute-6
+     - band between the coefficient store and the banks blocked
+     - -6.826, -0.625, -1.771, -1.769
+     - -5.0
+     - -0.265
+     - 5,260,838
+   * - groute-7
+     - the band and the bay above the delay lines east of the store blocked
+     - -0.801, -0.962, -0.101, -0.101
+     - -0.3
+     - -0.029
+     - 4,852,015
+
+In groute-6 the same logic moved into the bay above the delay lines, east of the coefficient store, and
+``macro_men[0]`` read -1.77 ns on a 382 fF net that detoured the same way:
+
+.. code-block:: text
+
+   _64516_ (sg13g2_nand3_1) at (420.5, 1270.1) -> macro_men[0]_reg/D at (62.9, 1568.7)
+        1    0.382    5.132    4.068   10.917 v _64516_/Y (sg13g2_nand3_1)
+
+Groute-7 blocks both areas, from the top of the delay lines to the banks' south halo and west of the banks' east
+halo. Bank control then stands east of the stacks, at the channel mouths, and its nets run straight along the
+channels. The blockages are lifted after global placement, like those of the channels, so that repair buffers,
+clock buffers and spares may stand there. The floorplan and spare checks pass as before, with the two-port centre
+bands as the listed miss. The worst endpoints at global route are now the bins of the measurement banks:
+
+.. code-block:: text
+
+   u_measure_path.measure_banks.bin_mirror_i[35]_reg/D (sg13g2_sdfrbpq_1)    9.82    9.92   -0.10 (VIOLATED)
+   u_measure_path.measure_banks.bin_tone_i[35]_reg/D (sg13g2_sdfrbpq_1)      9.86    9.92   -0.06 (VIOLATED)
+
+Detailed route and post-route repair
+------------------------------------
+
+Detailed routing took 989 s at 14 threads and ended with no marker, with 93 nets over the antenna ratio. The
+post-route stage's extraction, which is sign-off's, read before repair:
+
+.. code-block:: text
+
+   eco 0: setup 0.108 ns tns 0.000 ns, hold slow/typ/fast 0.066/0.004/-0.035 ns, shift hold fast -0.035 ns, slew 0 cap 5, antenna nets 92
+
+against -4.171 ns, 57 slew and 24 capacitance misses on route-5.
