@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
@@ -90,9 +90,15 @@ eco: route
 	  --inputs $(BUILD)/route.odb $(SETUP) flow/eco.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/eco.odb -- $(OPENROAD) flow/eco.tcl
 
-final: eco
+# the last misses mended on the routed database, only changed nets rerouted
+fix: eco
+	$(STAGE) fix --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/eco.odb $(SETUP) flow/fix.tcl flow/reports.tcl $(SDC) \
+	  --outputs $(BUILD)/fix.odb -- $(OPENROAD) flow/fix.tcl
+
+final: fix
 	$(STAGE) final --build $(BUILD) \
-	  --inputs $(BUILD)/eco.odb $(SETUP) flow/final.tcl \
+	  --inputs $(BUILD)/fix.odb $(SETUP) flow/final.tcl \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def -- $(OPENROAD) flow/final.tcl
 
 # The platform's layer file gets the LEF paths at run time, and the kit's cell
@@ -166,7 +172,7 @@ respin-trace: final
 
 respin: respin-trace
 	$(STAGE) respin --build $(RESPIN) \
-	  --inputs $(BUILD)/final.odb $(RESPIN)/traced_nets.txt $(SETUP) eco/respin.tcl eco/round_half_up.tcl eco/iteration_flags.tcl $(SDC) \
+	  --inputs $(BUILD)/final.odb $(RESPIN)/traced_nets.txt $(SETUP) eco/respin.tcl flow/wires.tcl eco/round_half_up.tcl eco/iteration_flags.tcl $(SDC) \
 	  --outputs $(RESPIN)/final.odb $(RESPIN)/final.def $(RESPIN)/final.v $(RESPIN)/iteration_flags_flops.txt $(RESPIN)/respin_nets.txt -- \
 	  env FLOW_BUILD=$(RESPIN) RESPIN_BASE=$(BUILD)/final.odb $(OPENROAD) eco/respin.tcl
 
