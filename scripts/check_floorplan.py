@@ -141,10 +141,10 @@ def check_macros(block, core):
 
 
 def repeater(inst, visited=None):
-    # buffers and ties that serve the port nets, the pass-through register or
-    # the spare clusters may stand in the corridor
+    # buffers, hold delay gates and ties that serve the port nets, the
+    # pass-through register or the spare clusters may stand in the corridor
     visited = set() if visited is None else visited
-    if inst.getName() in visited or not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_tie")):
+    if inst.getName() in visited or not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_tie", "sg13g2_dlygate")):
         return False
     visited.add(inst.getName())
     for iterm in inst.getITerms():
