@@ -73,3 +73,48 @@ post-route stage's extraction, which is sign-off's, read before repair:
    eco 0: setup 0.108 ns tns 0.000 ns, hold slow/typ/fast 0.066/0.004/-0.035 ns, shift hold fast -0.035 ns, slew 0 cap 5, antenna nets 92
 
 against -4.171 ns, 57 slew and 24 capacitance misses on route-5.
+
+The round (3,471 s at 14 threads) repaired 18 buffers for slew and capacitance, found no setup miss, and inserted
+5,830 hold buffers and 98 more in shift mode, with a hold margin of 0.25 ns. That margin answers eco-1, where the
+full route after repair took fast hold from +0.05 to -0.178 ns. It routed every signal net again, ended with one
+marker, a Metal3 short between ``VDD`` and ``clknet_leaf_269_clk_root_regs`` beside the pass-through column, and
+needed three antenna passes:
+
+.. code-block:: text
+
+   eco 1: setup -0.081 ns tns -0.212 ns, hold slow/typ/fast 0.545/0.321/0.189 ns, shift hold fast 0.189 ns, slew 0 cap 4, antenna nets 1, 51272 nets rerouted, 1 route markers, 3471 s
+
+Hold then held in both modes at every corner, with 0.189 ns left at the fast corner. Setup lost 0.19 ns to one
+hold gate: ``hold29545``, an ``sg13g2_dlygate4sd3_1`` of 0.661 ns on the output of lane 0's ``result_valid_reg``,
+which also starts the worst setup path, to ``bin_mirror_q[34]``.
+
+Sign-off of route-7 after the round
+-----------------------------------
+
+``signoff run`` at -j 6 on the final database of this round (``build/signoff/route-7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - timing: slack
+     - setup -0.081 ns at the slow corner, 5 of 12,812 endpoints, TNS -0.212 ns; hold met in both modes at every
+       corner
+   * - clocks
+     - port registers within the limit at every corner; 3 clock pins at 236.4 ps of slew at typical (limit 150),
+       on ``clknet_7_0__leaf_clk_root_regs``, one ``sg13g2_buf_16`` whose leaf net runs 1.85 mm round the first
+       delay line to registers on both of its sides
+   * - electrical
+     - 4 input buffers at up to 312.8 fF (limit 300)
+   * - antenna
+     - 1 net, ``net9407``, ratio 427.7 against 200
+   * - routing
+     - 7,891 Metal2, 1,146 Metal3 and 318 Metal4 minimum-area markers and 15 Metal2 spacing markers
+   * - lvs, ir, power, grid, macros, gatesim, rtl, equiv, bench, mutants, coverage, crossings, sdc, placement
+     - PASS
+
+The minimum-area markers come from the stage itself. The post-route stage saves its database once more after its
+last extraction, and extract_parasitics drops the router's patches, as sign-off notes. The ``fix`` stage below routes
+every signal net again and saves before it extracts. The own checks on this database also found 84 hold buffers of
+the register port's crossing in the corridor, which the round's legalization, with its 300 um reach, put there.
