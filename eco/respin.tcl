@@ -37,6 +37,19 @@ proc cell_places {} {
 set before [net_pins]
 set cells_before [cell_places]
 
+# The spares and their nets are dont_touch from the clock tree on, so that no
+# repair takes them. This change is the one they wait for.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+}
+
 # both changes, connections only
 global_route -start_incremental
 source $root/eco/round_half_up.tcl
