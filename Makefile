@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff record route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
@@ -264,6 +264,10 @@ signoff: gds handoff xcheck
 	$(MAKE) respin-checks || status=1; \
 	signoff run signoff/$(DESIGN)_respin.toml -j 8 --out build/signoff/$(DESIGN)_respin || status=1; \
 	exit $$status
+
+# figures of the last whole sign-off of both revisions, which its record check holds later runs to
+record:
+	$(PYTHON) scripts/record_figures.py build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_respin/report.json
 
 route-picture: gds
 	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/final.gds -rd picture=runs/route.png

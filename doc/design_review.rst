@@ -111,7 +111,8 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
        setup slack at the slow corner.
      - ``report_round_path`` in the placement stage, with ``round_enable`` at 1 by case analysis, which placement
        repair also holds (run place-1). The same report on the routed database at both corners, with extracted
-       parasitics, in the post-route repair stage, +1.212 ns slow and +5.354 ns fast (run eco-1, closure item C10).
+       parasitics, in the post-route repair stage, +1.212 ns slow and +5.354 ns fast (run eco-1, closure item C10); on the respin of
+       route-7 without case analysis, +1.681 ns slow and +5.524 ns fast (``eco/respin_timing.tcl``).
    * - S4
      - A capture read from a chain that is not frozen can hang the register port.
      - medium
@@ -128,5 +129,7 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
 
 Closure items C1 to C10 of the routed design touch three findings. The read and write nets of the SRAM stacks (R5)
 detour round the macros after placement, which is where closure items C1, C4 and C6 found the setup, slew and
-capacitance misses of route-3 (``runs/correlation-1.rst``). The rounding path (R6, S3) is item C10, and the spare
-coverage of the two-port macros (R9, S5) is item C9.
+capacitance misses of route-3 (``runs/correlation-1.rst``). Route-7 closed them at the floorplan: logic is kept out
+of global placement south of the bank stacks, so bank control stands at the channel mouths, and setup is met at
+sign-off (``runs/route-7.rst``). The rounding path (R6, S3) is item C10, with +1.681 ns on the respin of route-7
+without case analysis. The spare coverage of the two-port macros (R9, S5) is item C9, a listed miss.

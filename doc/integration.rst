@@ -47,24 +47,30 @@ alone. With ``scan_mode`` at 1 the synchronizers are bypassed and the resets act
 
 The chip's clock tree must allow for the block's insertion delay from the ``clk`` pin to its registers. Port
 budgets count from the mean arrival at the registers, so the chip balances its neighbours against that mean. The
-figures below are the flow's estimates on the clock-tree database with placement parasitics, not
-sign-off figures of a routed revision (run route-5, ``make clock-report``).
+mean arrivals below are sign-off's, on the routed base revision with extracted parasitics (run route-7). The SRAM
+column is the flow's estimate on the clock-tree database of route-5 (``make clock-report``), not a sign-off figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` insertion delay min / mean / max (ns)
-     - SRAM clock pins before the mean register (ns)
+     - ``clk`` mean arrival at the registers (ns)
+     - ``reg_clk`` mean arrival (ns)
+     - SRAM clock pins before the mean register (ns, estimate)
    * - slow
-     - 2.012 / 2.233 / 2.384
+     - 2.217
+     - 2.293
      - 1.25 to 1.51
    * - typical
-     - 1.254 / 1.385 / 1.478
+     - 1.399
+     - 1.422
      - 0.75 to 0.92
    * - fast
-     - 0.818 / 0.910 / 0.964
+     - 0.940
+     - 0.945
      - 0.47 to 0.59
+
+Port registers lie within 0.304 ns of the mean at sign-off.
 
 The SRAMs are clocked early from a branch of their own, ahead of the register tree, because their read data take
 most of a cycle. Their input hold is repaired inside the block. The ``reg_clk`` tree is matched to the mean of
@@ -115,7 +121,8 @@ which is at y = 15.12 um in block coordinates:
 The straps stop at the macros' halos, where the rows are cut, so some lines consist of several pieces. A feed
 point is an ideal source at each crossing of a TopMetal1 strap with a TopMetal2 strap of the same supply, on
 the centre line of the TopMetal1 strap. The points are generated from the block's grid into the sign-off
-configuration by ``scripts/feed_points.py``. Within the block the drop is held to the limit of 2.5% on each rail.
+configuration by ``scripts/feed_points.py``. Within the block the drop is held to the limit of 2.5% on each rail,
+and sign-off read 0.82% (9.9 mV) at 86.0 mW at the typical corner (run route-7).
 That limit is the block's share of the supply budget. The chip's own drop up to the feed points adds to it and must
 be budgeted at the chip level. A coarser TopMetal2 pitch than 140 um invalidates the block's analysis, and other
 strap positions need it repeated.
@@ -131,7 +138,7 @@ are in the chains. The chain lengths are taken from the scan insertion run.
 
 The last flip-flops of chain 5 are the 97 ``reg_clk`` flip-flops, behind one lockup latch (``sg13g2_dllrq_1``) that
 is transparent while ``clk`` is low, so ``scan_out[5]`` is timed against ``reg_clk``. The chains hold 789 to 790
-flip-flops each (run route-3).
+flip-flops each (run route-7).
 
 Fill and density
 ----------------
@@ -151,7 +158,8 @@ the specification's late changes.
 Hand-off views
 --------------
 
-The views are built by make from a clean checkout, under ``build/``:
+The views are built by make (``make handoff`` for the base, ``make respin-handoff`` for the respin), under
+``build/iqc_engine/handoff`` and ``build/iqc_engine_respin/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +171,7 @@ The views are built by make from a clean checkout, under ``build/``:
    * - LEF
      - abstract with pins, supply straps and blockages on Metal1 to TopMetal1
    * - Liberty
-     - timing model of the block at the slow and fast corners
+     - timing model of the block at the slow, typical and fast corners, each written in a session of its own
    * - netlist
      - gate-level Verilog of the routed block
    * - SPEF

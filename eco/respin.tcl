@@ -55,6 +55,18 @@ global_route -start_incremental
 source $root/eco/round_half_up.tcl
 source $root/eco/iteration_flags.tcl
 
+# the spares wait for the next change as before
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # Only the wires of nets whose pins changed are taken out, so that the router
 # keeps every other net as the base routed it.
 set after [net_pins]

@@ -242,8 +242,35 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 0
      - 0 router markers, 105 antenna nets
      - 1,950,818 design (59%) at global route
+   * - groute-6
+     - 5e51aea with the first form of the floorplan change of 7f5df95 (band only)
+     - global route; band under the banks blocked
+     - -1.769 at global route (``macro_men[0]``, detour round bank 0)
+     - -5.0
+     - -0.265
+     - 0
+     - not run
+     - 1,934,071 design (59%) at global route
+   * - route-7 (eco)
+     - 5e51aea
+     - post-route round and whole sign-off
+     - -0.081 (5 endpoints); +0.108 extracted before the round
+     - -0.212
+     - +0.545 slow, +0.189 fast, both modes
+     - 0
+     - routing FAIL: 9,355 minimum-area markers (patches dropped by the stage's last save) and 15 spacing markers
+     - 999,662 cells
+   * - route-7 (fix)
+     - {COMMIT}
+     - fix stage, GDS, whole sign-off of base and respin
+     - +0.115 at the fix stage's extraction, met at sign-off
+     - 0
+     - +0.506 slow, +0.169 fast, both modes
+     - 0
+     - router clean, DRC and LVS clean; 1 antenna net
+     - 1,000,349 cells
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-2.rst`` (channels,
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the

@@ -118,3 +118,57 @@ The minimum-area markers come from the stage itself. The post-route stage saves 
 last extraction, and extract_parasitics drops the router's patches, as sign-off notes. The ``fix`` stage below routes
 every signal net again and saves before it extracts. The own checks on this database also found 84 hold buffers of
 the register port's crossing in the corridor, which the round's legalization, with its 300 um reach, put there.
+
+Fix stage
+---------
+
+``flow/fix.tcl`` (``make fix``, between ``eco`` and ``final``) mends the last misses on the round's database with
+sign-off's extraction. A hold gate on a path that misses setup takes the smallest cell that keeps 0.1 ns of hold
+at every corner in both modes. Then repair_design and setup sizing run, hold is repaired with 0.05 ns in hand,
+new and resized cells are legalized around the rest, and every signal net is routed again. An incremental route of
+the changed nets was tried first and stopped with DRT-1010 on nets at the bank pins and on ``tx_out[143]``: the
+router re-routes every net with a marker, and without the patches every net near the off-grid pins had one. The
+respin's incremental route failed the same way on the round's database and routed cleanly on the fix stage's.
+
+.. code-block:: text
+
+   fix: hold29545 on u_measure_path.measure_banks.bin_mirror_q[34]_reg/D, hold 0.512 ns, delay 0.661 ns
+   fix: hold29545 as sg13g2_buf_1, hold 0.312 ns
+   fix: 62750 nets routed again
+   fix: 0 route markers
+   fix after: setup 0.115 ns tns 0.000 ns, hold slow/typ/fast 0.506/0.292/0.169 ns, shift hold fast 0.169 ns, slew 0 cap 8
+   fix: 1 antenna nets, 0 route markers
+
+The stage took 3,688 s at 14 threads, most of it the full route (no marker after 20 iterations) and three antenna
+passes (75 nets, then 2, then 1).
+
+Sign-off of both revisions
+--------------------------
+
+The whole sign-off of the base (``build/signoff/iqc_engine``, -j 8, 1,800 s) read:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   OPEN  antenna      0 of 1 items passed      net13786 on Metal4 at _32842_/A1 (ratio 273.49, at most 200.00)
+   OPEN  electrical   17 of 19 items passed    8 pins over; worst input21040/X 318.8 fF (at most 300)
+   OPEN  clocks       14 of 16 items passed    237.44 ps (at most 150), u_measure_path.line[0].delay_line.read_data[17]_reg/CLK
+   FAIL  record       12 of 18 items passed    the figures of route-3 in runs/signoff.csv
+   SIGNOFF FAIL iqc_engine (not signed off): 26 passed; failed: record; open: antenna, clocks, electrical
+
+Setup is +0.115 ns at the slow corner and hold +0.169 ns at the fast corner in both modes. The IR drop is 0.82%
+(9.9 mV) at 86.0 mW. ``make record`` has written these figures to ``runs/signoff.csv``.
+
+The respin (``make respin-checks``) connected 27 spare cells in 5 clusters and rerouted 63 nets, with no cell
+added, moved or resized. The carry-in has +1.681 ns at the slow corner and +5.524 ns at the fast one without case
+analysis, the flags' read paths +0.503 ns. Equivalence, the base-layer XOR (and its moved-cell failure), the scan
+shift and the hand-off views pass. The spare check fails on its two listed items. The respin needed two fixes on
+this base: its spares are dont_touch from the tree on, so the script releases them before connecting and holds them
+again after (ODB-0373), and its incremental route failed with DRT-1010 on the round's database, whose patches were
+gone, and routed cleanly on the fix stage's. The respin's whole sign-off (``build/signoff/iqc_engine_respin``)
+passed slack, frozen, routing, equiv, bench and gatesim, and failed antenna, electrical and clocks on the base's
+misses, which had no respin rows in ``signoff/pending`` when it started. Its DRC, LVS and mutant groups had not
+finished when this record was written.
