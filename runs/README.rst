@@ -261,7 +261,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - routing FAIL: 9,355 minimum-area markers (patches dropped by the stage's last save) and 15 spacing markers
      - 999,662 cells
    * - route-7 (fix)
-     - {COMMIT}
+     - 33e22e9 (respin 6190ae5)
      - fix stage, GDS, whole sign-off of base and respin
      - +0.115 at the fix stage's extraction, met at sign-off
      - 0

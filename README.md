@@ -8,7 +8,7 @@ Routed layout of run route-7 (`make route-picture`): delay lines in the south-we
 
 ## State
 
-The design is routed to GDS and is **not signed off**. The last whole sign-off of the base revision is that of route-7 (build of commit {COMMIT}): setup and hold are met at every corner in both modes, routing, DRC and LVS are clean, and three classes stay open, each in `signoff/pending` with its figure and cause. The verdict line reads SIGNOFF FAIL, because its record check compares with the figures of route-3 that `runs/signoff.csv` held when it ran; `make record` has since written route-7's figures there. Release 1.0 has not been made, since neither revision gives SIGNOFF PASS. Records are in `runs/`, this run's in `runs/route-7.rst`.
+The design is routed to GDS and is **not signed off**. The last whole sign-off of the base revision is that of route-7 (build of commit 33e22e9; the respin from 6190ae5): setup and hold are met at every corner in both modes, routing, DRC and LVS are clean, and three classes stay open, each in `signoff/pending` with its figure and cause. The verdict line reads SIGNOFF FAIL, because its record check compares with the figures of route-3 that `runs/signoff.csv` held when it ran; `make record` has since written route-7's figures there. Release 1.0 has not been made, since neither revision gives SIGNOFF PASS. Records are in `runs/`, this run's in `runs/route-7.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Open, in `signoff/pending`:
 - **Antenna:** 1 net at a ratio of 273.5, after three antenna passes in the fix stage.
 - **Corridor:** 84 hold buffers of the register port's crossing stand in the corridor. The post-route round legalizes with a reach of 300 um and does not clear the corridor (`scripts/check_floorplan.py`).
 - **Spares:** the centre bands of the two-port macros, 131.2 um against 100 um. After the respin, the two status clusters keep no spare flop.
-- **Respin sign-off:** the respin's own checks pass (carry-in, equivalence, base-layer XOR, scan shift, spares with their listed misses, hand-off views). Its whole sign-off was started on the final database; see the respin row below and `runs/route-7.rst` for what it reached.
+- **Respin sign-off:** the respin's own checks pass (carry-in, equivalence, base-layer XOR, scan shift, spares with their listed misses, hand-off views). Its whole sign-off was started on the final database; see the metal respin row above and `runs/route-7.rst` for what it reached.
 - **Post-route stage:** it saves its database after its last extraction, which drops the router's patches. The fix stage routes every signal net again to restore them; the stage itself is not yet changed, since that reruns it.
 - `make signoff` has not been run from a fresh clone. This session ran its parts in the build folder of a checkout, with cached stages: the stages through `fix`, `final`, `gds`, `handoff`, `xcheck`, the own checks, the whole sign-off of the base, `make respin-checks` and the respin's sign-off.
 
