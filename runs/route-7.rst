@@ -172,3 +172,11 @@ gone, and routed cleanly on the fix stage's. The respin's whole sign-off (``buil
 passed slack, frozen, routing, equiv, bench and gatesim, and failed antenna, electrical and clocks on the base's
 misses, which had no respin rows in ``signoff/pending`` when it started. Its DRC, LVS and mutant groups had not
 finished when this record was written.
+
+Open in the flow
+----------------
+
+``flow/fix.tcl`` repeats the view loading, the spare handling and the extraction procedure of ``flow/eco.tcl``.
+They belong in one shared file, together with a post-route stage that saves before it extracts and clears the
+corridor after its legalization; each of those changes reruns the post-route stage, about an hour, and was left for
+the next run from the floorplan.
