@@ -170,8 +170,9 @@ this base: its spares are dont_touch from the tree on, so the script releases th
 again after (ODB-0373), and its incremental route failed with DRT-1010 on the round's database, whose patches were
 gone, and routed cleanly on the fix stage's. The respin's whole sign-off (``build/signoff/iqc_engine_respin``)
 passed slack, frozen, routing, equiv, bench and gatesim, and failed antenna, electrical and clocks on the base's
-misses, which had no respin rows in ``signoff/pending`` when it started. Its DRC, LVS and mutant groups had not
-finished when this record was written.
+misses, which had no respin rows in ``signoff/pending`` when it started. DRC, LVS, goals (no cell added, removed, moved or
+resized), mutants and the rest passed: ``SIGNOFF FAIL iqc_engine_respin: 27 passed; failed: antenna, clocks,
+electrical, record``.
 
 Open in the flow
 ----------------

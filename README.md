@@ -40,7 +40,7 @@ Open, in `signoff/pending`:
 - **Antenna:** 1 net at a ratio of 273.5, after three antenna passes in the fix stage.
 - **Corridor:** 84 hold buffers of the register port's crossing stand in the corridor. The post-route round legalizes with a reach of 300 um and does not clear the corridor (`scripts/check_floorplan.py`).
 - **Spares:** the centre bands of the two-port macros, 131.2 um against 100 um. After the respin, the two status clusters keep no spare flop.
-- **Respin sign-off:** the respin's own checks pass (carry-in, equivalence, base-layer XOR, scan shift, spares with their listed misses, hand-off views). Its whole sign-off was started on the final database; see the metal respin row above and `runs/route-7.rst` for what it reached.
+- **Respin sign-off:** the respin's own checks pass (carry-in, equivalence, base-layer XOR, scan shift, spares with their listed misses, hand-off views). Its whole sign-off passes 27 groups, DRC, LVS, frozen and the zero-change goals among them, and fails only on the base's antenna, capacitance and clock-slew misses (listed for the respin afterwards) and on its record.
 - **Post-route stage:** it saves its database after its last extraction, which drops the router's patches. The fix stage routes every signal net again to restore them; the stage itself is not yet changed, since that reruns it.
 - `make signoff` has not been run from a fresh clone. This session ran its parts in the build folder of a checkout, with cached stages: the stages through `fix`, `final`, `gds`, `handoff`, `xcheck`, the own checks, the whole sign-off of the base, `make respin-checks` and the respin's sign-off.
 
