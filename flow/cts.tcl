@@ -172,6 +172,102 @@ foreach net [$block getNets] {
   puts "cts: [$net getName] split into groups of eight"
 }
 
+# The builder hangs a few registers straight on a branch net of its tree, beside
+# the buffers of the next level: on route-7 u_measure_path.line[0].delay_line.
+# read_data[17]_reg sat on clknet_7_0__leaf_clk_root_regs, a net of 960 um from
+# the branch buffer down to the leaf buffers at the core's south edge, and its
+# clock pin saw 237 ps of slew at the typical corner (limit 150 ps). Such
+# registers get a leaf buffer of their own, of the leaves' master, at their
+# centre, which gives them the level that their neighbours have. Only nets of
+# more than 250 um (half perimeter) are taken: the tree's repair buffers stand
+# on some short leaf nets beside registers too (150 such nets in all, 438
+# registers), where the slew is low and the tree's balance is kept. A clock
+# gate more than 200 um from the buffer that drives it gets a buffer of its own
+# beside it too: at the tree stage of route-8, u_fit_unit's gate stood 730 um
+# from its buffer, with 152 ps at the typical corner. The gates' delay buffers
+# below then balance their branches as before.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set branch_leaves 0
+set branch_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_buf* $master]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= 250} {
+    continue
+  }
+  set name branch_leaf_$branch_leaves
+  set leaf [odb::dbInst_create $block $leaf_master $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $leaf_net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  place_at_centre $leaf $registers
+  puts [format "cts: %d registers on branch %s (%.0f um) moved to %s" [llength $registers] [$net getName] $span $name]
+  incr branch_leaves
+  incr branch_registers [llength $registers]
+}
+puts "cts: $branch_registers registers and clock gates on branch nets get $branch_leaves leaf buffers"
+set far_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / double($dbu)}]
+  if {$distance <= 200} {
+    continue
+  }
+  set name gate_leaf_$far_gates
+  set leaf [odb::dbInst_create $block $leaf_master $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $leaf_net
+  $clock_pin disconnect
+  $clock_pin connect $leaf_net
+  $leaf setLocation $gate_x $gate_y
+  $leaf setPlacementStatus PLACED
+  puts [format "cts: clock gate %s %.0f um from its buffer gets %s" [$inst getName] $distance $name]
+  incr far_gates
+}
+puts "cts: $far_gates clock gates far from their buffers get a buffer beside them"
+
 # The tree builder clocks every gate at about the same time, but a gate's own
 # branch takes two to five levels, from 36 registers to 718. Each gated branch
 # whose mean arrival at the slow corner is more than 60 ps ahead of the free
