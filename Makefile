@@ -87,13 +87,13 @@ route: groute
 # setup, hold, slew and antenna repair on extracted parasitics, in rounds
 eco: route
 	$(STAGE) eco --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/route.odb $(SETUP) flow/eco.tcl flow/reports.tcl $(SDC) \
+	  --inputs $(BUILD)/route.odb $(SETUP) flow/eco.tcl flow/post_route.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/eco.odb -- $(OPENROAD) flow/eco.tcl
 
 # the last misses mended on the routed database, only changed nets rerouted
 fix: eco
 	$(STAGE) fix --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/eco.odb $(SETUP) flow/fix.tcl flow/reports.tcl $(SDC) \
+	  --inputs $(BUILD)/eco.odb $(SETUP) flow/fix.tcl flow/post_route.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/fix.odb -- $(OPENROAD) flow/fix.tcl
 
 final: fix

@@ -1,97 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# Sign-off's views: the platform's cell Liberty at every corner it times, the
-# typical one too, since hold misses there as much as at the others.
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
-}
-define_corners slow typ fast
-foreach {corner cells memories} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C fast fast_1p32V_m40C fast_1p32V_m55C} {
-  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
-  foreach macro $macros {
-    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$memories.lib
-  }
-}
-read_db $build/route.odb
-
-# sign-off's constraints, scan held off
-set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-source $root/flow/reports.tcl
-set block [ord::get_db_block]
-
-# layers and reserves of the global-route stage
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
-
-# wire estimates for the nets that repair makes
-source $platform/setRC.tcl
-foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
-}
-
-# Spares wait for a metal fix and are left as they stand. Their nets are kept
-# too: repair stops when it has to buffer at a pin that is dont_touch (RSZ-3006
-# on a spare flop's scan input).
-set spares [get_cells spare_*]
-set spare_nets {}
-foreach pin [get_pins -of_objects $spares -filter "direction != internal"] {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && $net ne "NULL"} {
-    lappend spare_nets $net
-  }
-}
-set_dont_touch $spares
-set_dont_touch $spare_nets
-puts "eco: [llength $spares] spares and [llength $spare_nets] of their nets dont_touch"
-
-# Extraction as sign-off runs it: its rules, its cut resistances, one raw SPEF
-# whose capacitance unit is scaled to 1.12 pF at the slow corner and 0.88 pF
-# at the fast one. The database keeps its own cut resistances.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {name} {
-  global build
-  set tech [ord::get_db_tech]
-  set kept {}
-  foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-    set cut [$tech findLayer $layer]
-    lappend kept $cut [$cut getResistance]
-    $cut setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach {cut ohms} $kept {
-    $cut setResistance $ohms
-  }
-  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
-    exec sed -e "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $build/$name.spef > $build/${name}_$corner.spef
-    read_spef -corner $corner $build/${name}_$corner.spef
-  }
-  file delete $build/$name.spef
-}
-
-# Shift mode times the register port crossings for hold, since both clocks
-# then carry the one tester clock in phase. The func session gets those checks
-# back for a hold pass, which matched sign-off's shift hold on route-3.
-proc shift_hold {script} {
-  unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-  set result [uplevel 1 $script]
-  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-  return $result
-}
-
-proc worst_slack {corner side} {
-  set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
-  return [get_property $path slack]
-}
+set post_route_input route
+source $root/flow/post_route.tcl
 
 # the rounding carry-in path, held a nanosecond short during repair
 set round_tie [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
@@ -189,7 +99,7 @@ proc place_repaired {masters} {
   }
   # hold buffers at the register rows of the SRAM pins found no site within
   # 100 um (DPL-0036 on route-5), so they may go as far as legalization does
-  detailed_placement -max_displacement {300 150}
+  legalize_outside_corridor -max_displacement {300 150}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -206,13 +116,6 @@ proc route_changes {name} {
   global build
   detailed_route -output_drc $build/${name}_drc.rpt -droute_end_iter 20 -verbose 1
   set ::route_markers [regexp -all -line {^violation type} [read_file $build/${name}_drc.rpt]]
-}
-
-proc read_file {path} {
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  return $text
 }
 
 # The full route of a round moves clock wires too: on route-3, fast hold went
@@ -240,6 +143,7 @@ proc eco_round {round} {
   # stop repair inside an incremental route (EST-0104), so those nets have no
   # wire until the next round's extraction.
   global_route -start_incremental
+  upsize_capacitance_violators "eco $round" $build/eco_${round}_capacitance.rpt
   hold_round_path
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
@@ -330,7 +234,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
   eco_round $round
+  # saved before extraction: a database written after it loses the router's
+  # patches (7,891 Metal2 minimum-area markers at sign-off of route-7)
   save_stage eco
+  set saved 1
   extract_corners eco_$round
   set now [figures $round]
   lassign $now new_setup new_tns new_hold new_electrical new_antennas
@@ -340,7 +247,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 }
-save_stage eco
+if {![info exists saved]} {
+  save_stage eco
+}
 
 # reports on the last extraction
 report_read_nets $build/eco_read_nets.rpt

@@ -2,84 +2,17 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # The last misses after the post-route round are mended here, on its routed
 # database, with the nets that change routed again and the rest left alone.
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
-}
-define_corners slow typ fast
-foreach {corner cells memories} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C fast fast_1p32V_m40C fast_1p32V_m55C} {
-  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
-  foreach macro $macros {
-    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$memories.lib
-  }
-}
-read_db $build/eco.odb
+set post_route_input eco
+source $root/flow/post_route.tcl
 
-set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-source $root/flow/reports.tcl
-set block [ord::get_db_block]
-
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
-source $platform/setRC.tcl
-foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
-}
-
-# spares and their nets stay as they are
-set spares [get_cells spare_*]
-set spare_nets {}
-foreach pin [get_pins -of_objects $spares -filter "direction != internal"] {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && $net ne "NULL"} {
-    lappend spare_nets $net
-  }
-}
-set_dont_touch $spares
-set_dont_touch $spare_nets
-
-# sign-off's extraction, as in the post-route stage
-define_process_corner -ext_model_index 0 X
-proc extract_corners {name} {
-  global build
-  set tech [ord::get_db_tech]
-  set kept {}
-  foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-    set cut [$tech findLayer $layer]
-    lappend kept $cut [$cut getResistance]
-    $cut setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach {cut ohms} $kept {
-    $cut setResistance $ohms
-  }
-  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
-    exec sed -e "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $build/$name.spef > $build/${name}_$corner.spef
-    read_spef -corner $corner $build/${name}_$corner.spef
-  }
-  file delete $build/$name.spef
-}
-
-proc worst_slack {corner side} {
-  set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
-  return [get_property $path slack]
-}
-
-proc shift_hold {script} {
-  unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-  set result [uplevel 1 $script]
-  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-  return $result
-}
+# Lower reserves than the global-route stage's. With those, this stage's
+# incremental global route stopped with GRT-0232 on route-8, after 147 buffers
+# were upsized (the tool asked for Metal4 and Metal5 at 0), and once let go on
+# with its overflow, the router refused the congested guides in the first
+# antenna pass (DRT-0352).
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0
 
 proc figures {name} {
   set holds {}
@@ -89,13 +22,6 @@ proc figures {name} {
   puts [format "fix %s: setup %.3f ns tns %.3f ns, hold slow/typ/fast %s ns, shift hold fast %.3f ns, slew %d cap %d" \
     $name [worst_slack slow max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [join $holds /] \
     [shift_hold {worst_slack fast min}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-proc read_file {path} {
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  return $text
 }
 
 extract_corners fix_0
@@ -168,6 +94,52 @@ dict for {name entry} $candidates {
     replace_cell $inst [lindex [get_lib_cells */$original] 0]
   }
 }
+# The post-route round sized port input buffers loaded past nine tenths of
+# their limit, and its full route then took four others from under 0.27 pF to
+# up to 0.32 pF (route-8). Here every buffer or inverter loaded past 0.2 pF for
+# each unit of drive, two thirds of its limit, takes the next size, since this
+# stage's full route moves the loads again.
+proc upsize_for_route {stage report} {
+  set_max_capacitance 0.2 [current_design]
+  report_check_types -max_capacitance -violators > $report
+  set count [sta::max_capacitance_violation_count]
+  set_max_capacitance 1000 [current_design]
+  set resized 0
+  set rows 0
+  foreach line [split [read_file $report] \n] {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line match pin_name limit load slack]} {
+      if {[regexp {^\s*$|^max capacitance|^Pin\s+Limit|^-+$} $line]} {
+        continue
+      }
+      error "capacitance report: unread line '$line' in $report"
+    }
+    incr rows
+    if {[llength [get_ports -quiet $pin_name]] == 1} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {[llength $pin] != 1} {
+      error "$stage: no pin $pin_name from $report"
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master match kind size] || $load <= 0.2 * $size || $size >= 16} {
+      continue
+    }
+    set next [dict get {1 2 2 4 4 8 8 16} $size]
+    replace_cell $inst [lindex [get_lib_cells */sg13g2_${kind}_$next] 0]
+    puts "$stage: [get_full_name $inst] $master to sg13g2_${kind}_$next, $load pF"
+    incr resized
+  }
+  if {$rows != $count} {
+    error "capacitance report: $rows pins read from $report, the timer counts $count"
+  }
+  puts "$stage: $resized buffers and inverters upsized for their load"
+}
+upsize_for_route fix $build/fix_capacitance.rpt
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 unset_dont_touch $spare_nets
@@ -189,16 +161,42 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+# Port buffers and repeaters of the bus stand in the corridor, and a resized
+# one there finds no site with the corridor blocked (DPL-0036 on 36 upsized
+# input buffers, route-8). They are legalized first, alone, with the corridor
+# open, and held while the rest is legalized with it blocked.
+set corridor_box [[corridor_blockage] getBBox]
+set inside {}
+set outside {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[[$inst getBBox] xMax] > [$corridor_box xMin] && [corridor_repeater $inst]} {
+    lappend inside $inst
+  } else {
+    lappend outside $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement -max_displacement {100 50}
-foreach inst $locked {
+foreach inst $outside {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $inside {
+  $inst setPlacementStatus LOCKED
+}
+puts "fix: [llength $inside] corridor repeaters legalized with the corridor open"
+legalize_outside_corridor -max_displacement {100 50}
+foreach inst [concat $locked $inside] {
   $inst setPlacementStatus PLACED
 }
 
-# Every signal net is routed again. The post-route stage wrote its database
-# after extraction, which drops the router's patches (7,891 Metal2 minimum-area
-# markers at sign-off of route-7), and an incremental route of the nets that
+# Every signal net is routed again: an incremental route of the nets that
 # change here rips up stubs at the SRAM pins and ports that the router cannot
-# read back (DRT-1010, as in runs/eco-1.rst).
+# read back (DRT-1010, as in runs/eco-1.rst). On route-7 this full route also
+# restored the router's patches that the post-route stage's database had lost
+# (7,891 Metal2 minimum-area markers), which that stage no longer loses.
 set rerouted 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -208,18 +206,27 @@ foreach net [$block getNets] {
   }
 }
 puts "fix: $rerouted nets routed again"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build/fix_congestion.rpt
 detailed_route -output_drc $build/fix_drc.rpt -droute_end_iter 20 -verbose 1
 set markers [regexp -all -line {^violation type} [read_file $build/fix_drc.rpt]]
 puts "fix: $markers route markers"
 
-for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
-  unset_dont_touch $spare_nets
-  repair_antennas -diode_only -iterations 1
-  set_dont_touch $spare_nets
-  detailed_route -output_drc $build/fix_antenna_$pass.rpt -droute_end_iter 20 -verbose 1
-  set markers [regexp -all -line {^violation type} [read_file $build/fix_antenna_$pass.rpt]]
-  puts "fix: antenna pass $pass, $markers route markers"
+# Diodes and routes again; route-7's three passes took the full route's 75
+# nets to one (ratio 273.5), so up to five run, the later ones with margin.
+# Nets that repair left dont_touch beyond the spares' own list (fit_start, whose
+# spare scan input hold repair had buffered, stopped the first pass of route-8
+# with ODB-0373) are released for the diodes and held again after them.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
+puts "fix: [llength $held_nets] dont_touch nets released for antenna repair"
+set markers [antenna_passes fix $markers]
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
