@@ -1,17 +1,17 @@
 name,figure,value
 iqc_engine,bench_sweep_cycles,90112
 iqc_engine,bench_sweep_slots,88
-iqc_engine,cell_area_um2,1.00035e+06
+iqc_engine,cell_area_um2,1.00069e+06
 iqc_engine,core_area_um2,3.28808e+06
 iqc_engine,cycles_per_slot,1024
 iqc_engine,die_area_um2,3.40203e+06
-iqc_engine,excepted_endpoints,1918
+iqc_engine,excepted_endpoints,1916
 iqc_engine,exceptions,12
-iqc_engine,hold_slack_ns,0.169418
+iqc_engine,hold_slack_ns,0.104884
 iqc_engine,max_delays_ns,18
 iqc_engine,period_ns,8.138
-iqc_engine,power_mw,85.9588
-iqc_engine,setup_slack_ns,0.11537
+iqc_engine,power_mw,86.5066
+iqc_engine,setup_slack_ns,-0.128368
 iqc_engine,synth_cells,39027
-iqc_engine,timed_endpoints,28023
-iqc_engine,wire_length_um,4.17006e+06
+iqc_engine,timed_endpoints,28022
+iqc_engine,wire_length_um,4.25961e+06
