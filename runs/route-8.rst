@@ -183,7 +183,14 @@ case analysis, the flags' read paths +0.361 ns. Equivalence, the base-layer XOR 
 differ on the GDS with one cell moved, as they must), the scan shift and the hand-off views pass; the spare check
 fails on its two listed items. The respin's whole sign-off (``signoff run signoff/iqc_engine_respin.toml -j 6
 --record``) failed on the base's setup miss (-0.129 ns), held open the base's electrical misses, and failed antenna
-and clocks on route-7's respin rows, which nothing fails under: RESPIN_VERDICT
+and clocks on route-7's respin rows, which nothing fails under; frozen, goals, equiv, DRC and LVS pass:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iqc_engine_respin (not signed off): 26 passed; failed: antenna, slack, clocks; open: electrical; not applicable: rebuilt, levels, faults, record
+
+The stale rows are removed, and the respin's setup and electrical misses, the base's, stand in ``signoff/pending``.
+``.ci/run`` passed on a clean clone of ca1c211 with an empty HOME in 8 minutes 10 seconds.
 
 Open in the flow
 ----------------

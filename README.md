@@ -39,7 +39,7 @@ Open, in `signoff/pending`:
 - **Setup:** -0.128 ns at the slow corner on two bank-control registers. The post-route round read +0.354 ns on the same design; the fix stage's full route, with global-route reserves lowered to get past GRT-0232 and DRT-0352, lengthened nets round the stacks. That cause is a reading of the figures and was not traced net by net.
 - **Slew and capacitance:** the third delay line's write and macro enables at 1.334 ns of slew, from the same full route, and two `tx_in` port buffers at 306.3 and 324.5 fF that were under 0.2 pF before it.
 - **Spares:** the centre bands of the two-port macros, 131.2 um against 100 um. After the respin, the two status clusters keep no spare flop.
-- **Respin sign-off:** RESPIN_OPEN
+- **Respin sign-off:** the respin's own checks pass (carry-in, equivalence, base-layer XOR, scan shift, hand-off views; spares with their listed misses). Its whole sign-off passes 26 groups, DRC, LVS, equiv, frozen and the zero-change goals among them, and reads SIGNOFF FAIL on the base's setup miss and on route-7's respin rows for antenna and clocks, which nothing failed under and which are now removed; the base's electrical misses are held open.
 - `make signoff` has not been run from a fresh clone. Route-8 ran every stage from an empty build folder in a checkout, with the stages started by hand in make's order; its own checks and both sign-offs were started by hand with the commands of `make signoff`, the sign-offs with `--record`.
 
 Closed in route-8, each at its cause (`runs/route-8.rst`):
