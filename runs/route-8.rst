@@ -1,5 +1,5 @@
-route-8: the last three classes at their causes
-===============================================
+route-8: route-7's open classes at their causes
+==============================================
 
 Route-8 is the first run of the whole flow from synthesis in one build folder, every stage at 14 threads
 (``FLOW_THREADS=14``), on the scripts of the commit named in ``runs/README.rst``. Route-7's build folder was not
@@ -132,12 +132,16 @@ and the enables of the third delay line see 1.33 ns of slew (limit 0.6 ns); two 
    u_measure_path.line[2].delay_line.memory.macro/A_WEN    0.60    1.33   -0.74 (VIOLATED)
    input21141/X                            0.30    0.32   -0.02 (VIOLATED)
 
-The round's full route, with the global-route stage's reserves, gave none of these. The one input that changed
-between the two routes, apart from 147 larger buffers and 15 new ones, is the lower reserves of try 3, so the
-likely cause is that the global router, with Metal4 and Metal5 at no reserve, sends these nets through the
-channels on guides that the detailed router cannot follow there, and the nets detour round the stacks. That is a
-reading of the figures, not a finding: the paths' routed length against their guides was not compared in this
-session.
+The routed lengths of these nets, read from the two databases after the runs (odb's ``getWire().getLength()``),
+barely differ between the round and the fix stage: ``_64516_``'s output 684.5 um in both, ``place10332``'s 774.6
+and 789.5 um, ``input21141``'s 1,250.0 and 1,251.5 um, the third delay line's A_WEN net 805.1 and 770.1 um. So the
+lower reserves did not make these nets detour. The slew miss has another cause: in the round the A_WEN and A_MEN
+net is driven by ``place13378``, an ``sg13g2_buf_4``; in the fix stage repair_design's fanout repair (12 fanout
+misses, 15 buffers) put ``fanout29553``, an ``sg13g2_buf_1``, on it, which drives the 770 um net at 1.33 ns. The
+setup path's cells and their loads are the same in both databases (``_61905_``, ``place10333``, ``place10332``,
+``_64516_``), so its 0.48 ns loss lies in the delays of the same wires and clock arrivals, and was not traced in
+this session. Why ``input21141``, under 0.2 pF at the fix stage's first extraction, reads 0.32 pF on a net of
+the same length after it is not known either.
 
 Sign-off of both revisions
 --------------------------
@@ -195,9 +199,11 @@ The stale rows are removed, and the respin's setup and electrical misses, the ba
 Open in the flow
 ----------------
 
-- The fix stage's global route with the lower reserves; the next try keeps the round's reserves and answers
-  GRT-0232 at its cause, the upsized buffers at the corridor's pins, for example by sizing there only the drivers
-  that are over their limit.
+- The fix stage's repair_design puts ``sg13g2_buf_1`` fanout buffers on long nets (the delay line's enables);
+  the next try sizes the buffers it inserts on their extracted load, or runs the load-based sizing after it.
+- The setup loss on bank control between the round and the fix stage, and the load of ``input21141``, are not
+  traced; the next step compares the two stages' extracted path delays net by net.
+- The fix stage's global route with the lower reserves, taken to get past GRT-0232 and DRT-0352.
 - The post-route round and the fix stage size by different margins, in two procedures; one procedure with the
   margin as an argument belongs in ``flow/post_route.tcl``, which reruns both stages.
 - The incremental global route writes no congestion report, so where its overflow lay on try 2 is not known.

@@ -8,7 +8,7 @@ Routed layout of run route-8 (`make route-picture`): delay lines in the south-we
 
 ## State
 
-The design is routed to GDS and is **not signed off**. The last whole sign-off of the base revision is that of route-8: every stage from synthesis run again in one build folder with `FLOW_THREADS=14`, on the flow of commit 81c43b2; this README, the records and `signoff/pending` were written from that run in the commit that follows it. Its verdict is SIGNOFF FAIL: setup misses at the slow corner by 0.128 ns on 2 endpoints, and two delay-line enables and two port input buffers miss their slew and capacitance limits; antenna and clock-pin slew, open on route-7, pass, and their stale rows in `signoff/pending` failed those groups in this run (the rows are now removed). Route-7 met setup (+0.115 ns) with those two classes open; route-8 closed them, and its fix stage lost setup in a full route with lower global-route reserves (`runs/route-8.rst`). Release 1.0 has not been made. Records are in `runs/`, this run's in `runs/route-8.rst`.
+The design is routed to GDS and is **not signed off**. The last whole sign-off of the base revision is that of route-8: every stage from synthesis run again in one build folder with `FLOW_THREADS=14`, on the flow of commit 81c43b2; this README, the records and `signoff/pending` were written from that run in the commit that follows it. Its verdict is SIGNOFF FAIL: setup misses at the slow corner by 0.128 ns on 2 endpoints, and two delay-line enables and two port input buffers miss their slew and capacitance limits; antenna and clock-pin slew, open on route-7, pass, and their stale rows in `signoff/pending` failed those groups in this run (the rows are now removed). Route-7 met setup (+0.115 ns) with those two classes open; route-8 closed them, and its fix stage lost setup and two slew pins after the post-route round had met them (`runs/route-8.rst`). Release 1.0 has not been made. Records are in `runs/`, this run's in `runs/route-8.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,8 +36,8 @@ The design is routed to GDS and is **not signed off**. The last whole sign-off o
 
 Open, in `signoff/pending`:
 
-- **Setup:** -0.128 ns at the slow corner on two bank-control registers. The post-route round read +0.354 ns on the same design; the fix stage's full route, with global-route reserves lowered to get past GRT-0232 and DRT-0352, lengthened nets round the stacks. That cause is a reading of the figures and was not traced net by net.
-- **Slew and capacitance:** the third delay line's write and macro enables at 1.334 ns of slew, from the same full route, and two `tx_in` port buffers at 306.3 and 324.5 fF that were under 0.2 pF before it.
+- **Setup:** -0.128 ns at the slow corner on two bank-control registers. The post-route round read +0.354 ns on the same design, and the fix stage's full route lost it. The path's cells and wire lengths are the same after both stages, so the cause is not yet found (`runs/route-8.rst`).
+- **Slew and capacitance:** the third delay line's write and macro enables at 1.334 ns of slew, where the fix stage's repair_design put an `sg13g2_buf_1` fanout buffer on their 770 um net in place of the round's `sg13g2_buf_4`; two `tx_in` port buffers at 306.3 and 324.5 fF that read under 0.2 pF at the stage's first extraction, on nets of the same length (cause not found).
 - **Spares:** the centre bands of the two-port macros, 131.2 um against 100 um. After the respin, the two status clusters keep no spare flop.
 - **Respin sign-off:** the respin's own checks pass (carry-in, equivalence, base-layer XOR, scan shift, hand-off views; spares with their listed misses). Its whole sign-off passes 26 groups, DRC, LVS, equiv, frozen and the zero-change goals among them, and reads SIGNOFF FAIL on the base's setup miss and on route-7's respin rows for antenna and clocks, which nothing failed under and which are now removed; the base's electrical misses are held open.
 - `make signoff` has not been run from a fresh clone. Route-8 ran every stage from an empty build folder in a checkout, with the stages started by hand in make's order; its own checks and both sign-offs were started by hand with the commands of `make signoff`, the sign-offs with `--record`.
