@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff record route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix touch final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff record route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
@@ -90,15 +90,21 @@ eco: route
 	  --inputs $(BUILD)/route.odb $(SETUP) flow/eco.tcl flow/post_route.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/eco.odb -- $(OPENROAD) flow/eco.tcl
 
-# the last misses mended on the routed database, only changed nets rerouted
+# the last misses mended on the routed database, every signal net routed again on the kept guides
 fix: eco
 	$(STAGE) fix --build $(BUILD) $(SDC_FAULTS) \
 	  --inputs $(BUILD)/eco.odb $(SETUP) flow/fix.tcl flow/post_route.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/fix.odb -- $(OPENROAD) flow/fix.tcl
 
-final: fix
+# sizing alone for the last electrical misses, only the changed nets routed again
+touch: fix
+	$(STAGE) touch --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/fix.odb $(BUILD)/fix_1_slow.spef $(BUILD)/fix_1_typ.spef $(BUILD)/fix_1_fast.spef $(SETUP) flow/touch.tcl flow/post_route.tcl flow/wires.tcl flow/reports.tcl $(SDC) \
+	  --outputs $(BUILD)/touch.odb -- $(OPENROAD) flow/touch.tcl
+
+final: touch
 	$(STAGE) final --build $(BUILD) \
-	  --inputs $(BUILD)/fix.odb $(SETUP) flow/final.tcl \
+	  --inputs $(BUILD)/touch.odb $(SETUP) flow/final.tcl \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def -- $(OPENROAD) flow/final.tcl
 
 # The platform's layer file gets the LEF paths at run time, and the kit's cell

@@ -1,18 +1,18 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # The last misses after the post-route round are mended here, on its routed
-# database, with the nets that change routed again and the rest left alone.
+# database: sizing, setup and hold repair, then every signal net routed again,
+# the unchanged ones on the round's guides.
 set post_route_input eco
 source $root/flow/post_route.tcl
 
-# Lower reserves than the global-route stage's. With those, this stage's
-# incremental global route stopped with GRT-0232 on route-8, after 147 buffers
-# were upsized (the tool asked for Metal4 and Metal5 at 0), and once let go on
-# with its overflow, the router refused the congested guides in the first
-# antenna pass (DRT-0352).
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4-Metal5 0
+# The reserves stay the global-route stage's (0.3, 0.2, 0.1), as in the round.
+# Route-8 took them down to 0.2, 0.1 and 0 here to get past GRT-0232, which
+# came from this stage's order: it destroyed every signal wire before the
+# incremental global route ended, so that route took all 62,690 nets for
+# changed ones (route-9's first try stopped so again with the round's
+# reserves). The round ends the incremental route first and then clears the
+# wires, and so does this stage now.
 
 proc figures {name} {
   set holds {}
@@ -96,10 +96,16 @@ dict for {name entry} $candidates {
 }
 # The post-route round sized port input buffers loaded past nine tenths of
 # their limit, and its full route then took four others from under 0.27 pF to
-# up to 0.32 pF (route-8). Here every buffer or inverter loaded past 0.2 pF for
-# each unit of drive, two thirds of its limit, takes the next size, since this
-# stage's full route moves the loads again.
+# up to 0.32 pF (route-8). A full route can double a long net's load without
+# changing its length or layers, from the wires it lays beside it: the tx_in
+# net of input21141 went from 0.166 to 0.321 pF on route-8, and that of
+# input21037 from 0.154 to 0.311 pF on route-9, both about 1.1 mm. Here every
+# buffer or inverter loaded past 0.2 pF for each unit of drive, two thirds of
+# its limit, takes the next size; port buffers and repeaters of the corridor
+# only past 0.24 pF, which keeps the corridor's changes few (route-8 upsized 94
+# of them here at 0.2). The touch stage sizes what this stage's route leaves.
 proc upsize_for_route {stage report} {
+  set corridor_box [[corridor_blockage] getBBox]
   set_max_capacitance 0.2 [current_design]
   report_check_types -max_capacitance -violators > $report
   set count [sta::max_capacitance_violation_count]
@@ -126,7 +132,15 @@ proc upsize_for_route {stage report} {
     }
     set inst [get_cells -of_objects $pin]
     set master [get_property $inst ref_name]
-    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master match kind size] || $load <= 0.2 * $size || $size >= 16} {
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master match kind size] || $size >= 16} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    set threshold 0.2
+    if {[[$db_inst getBBox] xMax] > [$corridor_box xMin] && [corridor_repeater $db_inst]} {
+      set threshold 0.24
+    }
+    if {$load <= $threshold * $size} {
       continue
     }
     set next [dict get {1 2 2 4 4 8 8 16} $size]
@@ -140,22 +154,54 @@ proc upsize_for_route {stage report} {
   puts "$stage: $resized buffers and inverters upsized for their load"
 }
 upsize_for_route fix $build/fix_capacitance.rpt
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+
+# No repair_design here: the round ran it on the extracted parasitics and left
+# no slew miss, and on the round's database it finds 12 fanout misses that are
+# its antenna diodes, which the kit's Liberty counts as loads against its
+# default fanout of 8 and sign-off does not (route-8: place10327 at 12 here, 8
+# at sign-off, where no pin is over the limit). Route-8's fanout repair put an
+# sg13g2_buf_1 on the 770 um enable net of the third delay line, whose A_WEN
+# and A_MEN then saw 1.33 ns of slew against 0.6 ns.
+#
+# Setup is repaired with half a nanosecond in hand, which the full route can
+# take: on route-8 macro_men[0] met by 0.405 ns in the round, through _64516_,
+# an sg13g2_nand3_1 at 2.09 ns of slew, and missed by 0.128 ns after the
+# route, at 2.46 ns. 15 endpoints were under 0.5 ns after the round. Sizing
+# and pin swaps only: rebuffering reads the nets' trees from the global route,
+# which the round's full route left incomplete on some nets (RSZ-0074 on
+# _27652_, route-9's second try).
+# The pass-through flops keep their size: the legalization below fixes them
+# where they stand before it runs, so that the corridor's clearing never
+# moves them.
+set pass_through [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbpq_*" u_tx_stage.*]
+set_dont_touch $pass_through
+repair_timing -setup -setup_margin 0.5 -sequence "sizeup,swap"
+unset_dont_touch $pass_through
 unset_dont_touch $spare_nets
 repair_timing -hold -hold_margin 0.05
 shift_hold {repair_timing -hold -hold_margin 0.05}
 set_dont_touch $spare_nets
 
-# new and resized cells legalized around the rest
+# New and resized cells legalized around the rest. A resized fixed flop (the
+# register rows at the SRAM pins are FIRM) moves with them and is fixed again,
+# as in the round: route-9's third try left two overlaps at check_placement
+# after setup repair had sized up seven cells and the stage had kept the FIRM
+# ones where they stood.
 set locked {}
+set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  set status [$inst getPlacementStatus]
+  set unchanged [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+  if {$status eq "PLACED" && $unchanged} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {$status eq "FIRM" && !$unchanged && [dict exists $before $name]} {
+    $inst setPlacementStatus PLACED
+    lappend fixed $inst
   }
 }
+puts "fix: [llength $fixed] resized fixed cells legalized"
 foreach inst [$block getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
@@ -191,12 +237,18 @@ legalize_outside_corridor -max_displacement {100 50}
 foreach inst [concat $locked $inside] {
   $inst setPlacementStatus PLACED
 }
+foreach inst $fixed {
+  $inst setPlacementStatus FIRM
+}
 
 # Every signal net is routed again: an incremental route of the nets that
 # change here rips up stubs at the SRAM pins and ports that the router cannot
 # read back (DRT-1010, as in runs/eco-1.rst). On route-7 this full route also
 # restored the router's patches that the post-route stage's database had lost
-# (7,891 Metal2 minimum-area markers), which that stage no longer loses.
+# (7,891 Metal2 minimum-area markers), which that stage no longer loses. The
+# incremental global route ends first, on the changed nets alone, and the
+# other nets keep the round's guides.
+global_route -end_incremental -congestion_report_file $build/fix_congestion.rpt
 set rerouted 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -206,7 +258,6 @@ foreach net [$block getNets] {
   }
 }
 puts "fix: $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $build/fix_congestion.rpt
 detailed_route -output_drc $build/fix_drc.rpt -droute_end_iter 20 -verbose 1
 set markers [regexp -all -line {^violation type} [read_file $build/fix_drc.rpt]]
 puts "fix: $markers route markers"
@@ -230,7 +281,10 @@ foreach net $held_nets {
 }
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
-check_placement
+if {[catch {check_placement -verbose} message]} {
+  write_db $build/fix_failed.odb
+  error "fix: $message; the database is kept as fix_failed.odb"
+}
 save_stage fix
 
 extract_corners fix_1
