@@ -47,9 +47,9 @@ alone. With ``scan_mode`` at 1 the synchronizers are bypassed and the resets act
 
 The chip's clock tree must allow for the block's insertion delay from the ``clk`` pin to its registers. Port
 budgets count from the mean arrival at the registers, so the chip balances its neighbours against that mean. The
-mean arrivals below are sign-off's, on the routed base revision with extracted parasitics (run route-8). The SRAM
-column is the flow's estimate on the clock-tree database of route-8 (``make clock-report CLOCK_STAGE=cts``, placement
-parasitics), not a sign-off figure.
+mean arrivals below are sign-off's, on the routed base revision with extracted parasitics (run route-9). The SRAM
+column is the flow's estimate on the clock-tree database of route-8, which route-9 kept (``make clock-report
+CLOCK_STAGE=cts``, placement parasitics), not a sign-off figure.
 
 .. list-table::
    :header-rows: 1
@@ -59,19 +59,19 @@ parasitics), not a sign-off figure.
      - ``reg_clk`` mean arrival (ns)
      - SRAM clock pins before the mean register (ns, estimate)
    * - slow
-     - 2.222
-     - 2.311
+     - 2.224
+     - 2.336
      - 1.31 to 1.57
    * - typical
-     - 1.403
-     - 1.432
+     - 1.404
+     - 1.446
      - 0.79 to 0.96
    * - fast
-     - 0.943
-     - 0.950
+     - 0.945
+     - 0.959
      - 0.50 to 0.62
 
-Port skew at sign-off is 0.236 ns (run route-8).
+Port skew at sign-off is 0.224 ns at the slow corner (run route-9).
 
 The SRAMs are clocked early from a branch of their own, ahead of the register tree, because their read data take
 most of a cycle. Their input hold is repaired inside the block. The ``reg_clk`` tree is matched to the mean of
@@ -123,7 +123,7 @@ The straps stop at the macros' halos, where the rows are cut, so some lines cons
 point is an ideal source at each crossing of a TopMetal1 strap with a TopMetal2 strap of the same supply, on
 the centre line of the TopMetal1 strap. The points are generated from the block's grid into the sign-off
 configuration by ``scripts/feed_points.py``. Within the block the drop is held to the limit of 2.5% on each rail,
-and sign-off read 0.73% (8.7 mV) at 86.5 mW at the typical corner (run route-8).
+and sign-off read 0.57% (6.9 mV) at 86.4 mW at the typical corner (run route-9).
 That limit is the block's share of the supply budget. The chip's own drop up to the feed points adds to it and must
 be budgeted at the chip level. A coarser TopMetal2 pitch than 140 um invalidates the block's analysis, and other
 strap positions need it repeated.
@@ -139,7 +139,7 @@ are in the chains. The chain lengths are taken from the scan insertion run.
 
 The last flip-flops of chain 5 are the 97 ``reg_clk`` flip-flops, behind one lockup latch (``sg13g2_dllrq_1``) that
 is transparent while ``clk`` is low, so ``scan_out[5]`` is timed against ``reg_clk``. The chains hold 789 to 790
-flip-flops each (run route-8).
+flip-flops each (run route-9).
 
 Fill and density
 ----------------

@@ -278,9 +278,18 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 0
      - router clean, DRC and LVS clean, no antenna net; 2 slew and 2 capacitance pins
      - 1,000,692 cells
+   * - route-9
+     - 30e9393 (respin on the same build)
+     - fix and touch stages on route-8's round, GDS, whole sign-off of base and respin
+     - +0.344 at sign-off; +0.336 after the fix stage, +0.344 after the touch stage
+     - 0
+     - +0.404 slow, +0.098 fast, both modes
+     - 0
+     - router clean, DRC and LVS clean, no antenna net, no slew or capacitance pin; SIGNOFF PASS for the base
+     - 1,000,288 cells
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-2.rst`` (channels,
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the
-routed GDS of route-8, drawn by ``make route-picture`` with the kit's layer colours.
+routed GDS of route-9, drawn by ``make route-picture`` with the kit's layer colours.
