@@ -227,6 +227,35 @@ route-8's build, and its round printed the same lines:
    eco 0: setup 0.344 ns tns 0.000 ns, hold slow/typ/fast 0.079/0.010/-0.030 ns, shift hold fast -0.030 ns, slew 1 cap 5, antenna nets 94
    eco 1: setup 0.354 ns tns 0.000 ns, hold slow/typ/fast 0.519/0.310/0.175 ns, shift hold fast 0.175 ns, slew 0 cap 5, antenna nets 2, 51250 nets rerouted, 0 route markers, 3860 s
 
+``make signoff`` in a fresh clone
+---------------------------------
+
+The same clone then took the fix and touch stages with ``FLOW_THREADS=14 make touch`` at 30e9393, whose fix stage
+printed the same lines as route-9's (``fix after: setup 0.336 ns ...``) and whose touch stage the same
+``touch after`` line. At commit 4588edd, ``FLOW_THREADS=14 make signoff`` in the clone kept every stage through
+the touch stage (their inputs' content is that of 4588edd) and ran the rest: the final database, GDS and hand-off
+views, the own checks, the base's whole sign-off, the respin and its checks, and the respin's whole sign-off.
+
+.. code-block:: text
+
+   final-floorplan-check: PASS
+   final-spares-check: OPEN, every failure is listed in signoff/pending (two-port-centre)
+   SCAN SHIFT PASS: 8 chains, 1046 cycles
+   SIGNOFF PASS iqc_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   respin: 63 nets rerouted
+   carry-in: _38501_, slack 1.775 ns at the slow corner, no case analysis
+   equivalence: PASS
+   XOR PASS: 0 layers differ
+   respin-spares-check: OPEN, every failure is listed in signoff/pending (flops, two-port-centre)
+   SIGNOFF PASS iqc_engine_respin: 31 passed; not applicable: rebuilt, levels, faults
+   real    52m50.253s
+
+Both record checks passed against ``runs/signoff.csv`` of 4588edd.
+
+Its netlist and DEF are byte for byte those of route-9's build, and ``strmcmp`` finds no difference between the
+two GDS files. The 91 figures of its base sign-off and the 96 of its respin sign-off, run times aside, equal those of route-9's
+release runs.
+
 Open in the flow
 ----------------
 

@@ -8,7 +8,7 @@ Routed layout of run route-9 (`make route-picture`): delay lines in the south-we
 
 ## State
 
-**The base revision is signed off: SIGNOFF PASS for `iqc_engine` on route-9** (`signoff run signoff/iqc_engine.toml -j 8`, 30 checks passed, frozen, rebuilt, levels and faults not applicable). Route-9 ran in route-8's build folder with `FLOW_THREADS=14`: the stages through the post-route round kept their databases, since the content of their inputs had not changed, and the fix stage, the new touch stage, the final database, GDS and hand-off views ran on the flow of commit 30e9393 (the fix stage's comments were corrected in that commit after its run, with its code unchanged). The metal respin of both late changes is signed off too: **SIGNOFF PASS for `iqc_engine_respin`** (31 checks passed, frozen and the zero-change goals among them). Both configurations then passed `signoff run --release` (the release bars, nothing open): **release 1.0**, at the commit that follows 30e9393 with these records. `make signoff` in a fresh clone of this commit has not finished yet; the figures here are those of the runs in route-8's build folder. Records are in `runs/`, this run's in `runs/route-9.rst`.
+**The base revision is signed off: SIGNOFF PASS for `iqc_engine` on route-9** (`signoff run signoff/iqc_engine.toml -j 8`, 30 checks passed, frozen, rebuilt, levels and faults not applicable). Route-9 ran in route-8's build folder with `FLOW_THREADS=14`: the stages through the post-route round kept their databases, since the content of their inputs had not changed, and the fix stage, the new touch stage, the final database, GDS and hand-off views ran on the flow of commit 30e9393 (the fix stage's comments were corrected in that commit after its run, with its code unchanged). The metal respin of both late changes is signed off too: **SIGNOFF PASS for `iqc_engine_respin`** (31 checks passed, frozen and the zero-change goals among them). Both configurations then passed `signoff run --release` (the release bars, nothing open): **release 1.0 is commit 4588edd**. `FLOW_THREADS=14 make signoff` in a fresh clone, at commit 4588edd, gave SIGNOFF PASS for both revisions with every figure of the table above, and its own checks passed, the spare checks with their listed misses. Its stages through the fix and touch stages had been built in the same clone, from an empty build folder, by `make eco` at 56a00d8 and `make touch` at 30e9393, whose inputs are those of 4588edd, so `make signoff` kept them and ran the rest in 52 minutes 50 seconds. Its netlist and DEF are byte for byte those of route-9's build, and `strmcmp` finds no difference between the two GDS files. Records are in `runs/`, this run's in `runs/route-9.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -70,6 +70,6 @@ The RTL is frozen at commit 5494810, the last commit to change `rtl/`. A later c
 
 ## Tools
 
-- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. The last whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. `make signoff` from a fresh clone has not finished for this commit.
+- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. The last whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. `make signoff` in a fresh clone gave the same verdicts and figures (`runs/route-9.rst`).
 - Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog 13, as installed; KLayout for the stream and the pictures; the IHP SG13G2 kit in `$PDK_ROOT`.
 - Python 3 with NumPy and pytest.
