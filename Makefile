@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix touch final gds handoff feed-points early floorplan-check spares-check scan-place clock-report signoff record route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix touch final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report signoff record route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
@@ -267,9 +267,41 @@ signoff: gds handoff xcheck
 	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_final
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) correlation || status=1; \
 	$(MAKE) respin-checks || status=1; \
 	signoff run signoff/$(DESIGN)_respin.toml -j 8 --out build/signoff/$(DESIGN)_respin || status=1; \
 	exit $$status
+
+# closure item C1: the flow's estimates against sign-off's extraction on the final
+# database (flow/correlate.tcl), after the base's sign-off has written its SPEF;
+# short nets take the placement estimate in the merged one under 5 fF
+CORRELATION := $(BUILD)/correlation
+SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+CORRELATE_RUN = scripts/correlate.sh $(CORRELATION)
+correlation: final
+	test -f $(SIGNOFF_SPEF) || { echo "correlation: $(SIGNOFF_SPEF) is missing: run the base's sign-off first"; exit 1; }
+	rm -rf $(CORRELATION)
+	mkdir -p $(CORRELATION)
+	$(CORRELATE_RUN) extracted $(SIGNOFF_SPEF)
+	$(CORRELATE_RUN) estimated
+	$(CORRELATE_RUN) placement
+	$(CORRELATE_RUN) spefs
+	$(PYTHON) scripts/merge_spef.py $(CORRELATION)/spefs_groute_slow.spef $(CORRELATION)/spefs_placement_slow.spef 5 $(CORRELATION)/merged_slow.spef
+	$(CORRELATE_RUN) merged $(CORRELATION)/merged_slow.spef
+	$(LISTED) correlation -- $(PYTHON) scripts/correlation.py $(CORRELATION)/extracted.txt.endpoints \
+	  global-route-estimate=$(CORRELATION)/estimated.txt.endpoints placement-estimate=$(CORRELATION)/placement.txt.endpoints \
+	  merged-estimate=$(CORRELATION)/merged.txt.endpoints
+
+# the global-route stage's result on the merged estimate, the one to judge ideas by
+# (runs/correlation-2.rst); the stage itself repairs on the plain estimate
+GROUTE_ESTIMATE := $(BUILD)/groute_estimate
+groute-estimate: groute
+	rm -rf $(GROUTE_ESTIMATE)
+	mkdir -p $(GROUTE_ESTIMATE)
+	CORRELATE_STAGE=groute scripts/correlate.sh $(GROUTE_ESTIMATE) estimated
+	CORRELATE_STAGE=groute scripts/correlate.sh $(GROUTE_ESTIMATE) spefs
+	$(PYTHON) scripts/merge_spef.py $(GROUTE_ESTIMATE)/spefs_groute_slow.spef $(GROUTE_ESTIMATE)/spefs_placement_slow.spef 5 $(GROUTE_ESTIMATE)/merged_slow.spef
+	CORRELATE_STAGE=groute scripts/correlate.sh $(GROUTE_ESTIMATE) merged $(GROUTE_ESTIMATE)/merged_slow.spef
 
 # figures of the last whole sign-off of both revisions, which its record check holds later runs to
 record:
