@@ -132,4 +132,4 @@ detour round the macros after placement, which is where closure items C1, C4 and
 capacitance misses of route-3 (``runs/correlation-1.rst``). Route-7 closed them at the floorplan: logic is kept out
 of global placement south of the bank stacks, so bank control stands at the channel mouths, and setup is met at
 sign-off (``runs/route-7.rst``). The rounding path (R6, S3) is item C10, with +1.681 ns on the respin of route-7
-without case analysis (+1.708 ns on the respin of route-8). Route-8 closed clock-pin slew (C3), antennas (C7) and the corridor (C8) at their causes and lost setup at sign-off (-0.128 ns on bank control, C4) in the fix stage. Route-9 traced that loss to the fix stage's full route, which doubled the load of long nets without changing their length, and to its fanout repair, which counted antenna diodes as loads. The fix stage now repairs setup with 0.5 ns in hand by sizing, and a touch stage sizes the last electrical misses and reroutes only the nets it changes. Setup, slew and capacitance pass at sign-off (``runs/route-9.rst``). The spare coverage of the two-port macros (R9, S5) is item C9, a listed miss.
+without case analysis (+1.708 ns on the respin of route-8). Route-8 closed clock-pin slew (C3), antennas (C7) and the corridor (C8) at their causes and lost setup at sign-off (-0.128 ns on bank control, C4) in the fix stage. Route-9 traced that loss to the fix stage's full route, which doubled the load of long nets without changing their length, and to its fanout repair, which counted antenna diodes as loads. The fix stage now repairs setup with 0.5 ns in hand by sizing, and a touch stage sizes the last electrical misses and reroutes only the nets it changes. Setup, slew and capacitance pass at sign-off (``runs/route-9.rst``). Item C1 was measured again on route-9 (``runs/correlation-2.rst``): with the read-mux nets buffered, the global-route estimate reads 0.586 ns pessimistic, from the gcell-sized guides of short nets, and stays a listed miss; an estimate that takes short nets from Steiner trees reads within 0.034 ns of sign-off and is the figure to judge at global route. The spare coverage of the two-port macros (R9, S5) is item C9, a listed miss.

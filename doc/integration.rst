@@ -172,7 +172,10 @@ The views are built by make (``make handoff`` for the base, ``make respin-handof
    * - LEF
      - abstract with pins, supply straps and blockages on Metal1 to TopMetal1
    * - Liberty
-     - timing model of the block at the slow, typical and fast corners, each written in a session of its own
+     - timing model of the block at the slow, typical and fast corners, each written in a session of its own with
+       only that corner loaded, so the fast view carries the fast corner's clock-to-output (``tx_out[0]`` rises 1.427
+       to 1.962 ns after ``clk`` over its table in the fast view, 2.183 to 3.020 ns in the typical and 3.547 to 4.858
+       ns in the slow one; route-9's views)
    * - netlist
      - gate-level Verilog of the routed block
    * - SPEF

@@ -206,6 +206,15 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - not run
      - not run
      - unchanged
+   * - correlation-2
+     - 295dd82, on the final database of route-9 (fresh clone's build)
+     - re-timing only (``make correlation``)
+     - -0.242 on the global-route estimate, +0.194 on the placement estimate, +0.378 merged, against +0.344 signed off
+     - 0 on sign-off's and the merged parasitics
+     - not timed
+     - not run
+     - not run
+     - unchanged
    * - groute-6
      - 896ff35 with one buffering round, on the cts database of b966236
      - global route and repair, global-route parasitics
@@ -288,7 +297,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - router clean, DRC and LVS clean, no antenna net, no slew or capacitance pin; SIGNOFF PASS for the base
      - 1,000,288 cells
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``route-2.rst`` (channels,
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the

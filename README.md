@@ -37,7 +37,7 @@ Routed layout of run route-9 (`make route-picture`): delay lines in the south-we
 Open, in `signoff/pending` or listed here:
 
 - **Spares:** the centre bands of the two-port macros, 131.2 um against 100 um (C9). After the respin, the two status clusters keep no spare flop.
-- **C1, estimates against sign-off:** `runs/correlation-1.rst` brought the global-route estimate to sign-off's slack in the median (-0.04 ns), and it reads 0.58 ns short on the worst endpoint, against the goal of about 0.2 ns. No run since has measured it again.
+- **C1, estimates against sign-off** (`correlation/global-route-estimate` in `signoff/pending`): on route-9's final database (`make correlation` at 295dd82, `runs/correlation-2.rst`) the global-route estimate reads -0.242 ns against sign-off's +0.344 ns, 0.586 ns pessimistic against the goal of about 0.2 ns: its gcell-sized guides read nets of a few microns at twice their wire, and route-9's worst paths are arithmetic chains of such nets. A merged estimate, short nets (under 5 fF) from Steiner trees and the rest from the guides, reads +0.378 ns (+0.034 ns, median offset +0.016 ns over 1,147 endpoints) and is what `make groute-estimate` reports for judging at global route; the global-route stage still repairs on the plain estimate, which costs area, not slack. The merged estimate's threshold was set on route-9 alone.
 - **Weak drivers on long nets:** the worst path at sign-off still runs through an `sg13g2_o21ai_1` at 2.19 ns of slew on 146 fF; the fix stage's full route can double the load of a long net, and the touch stage mends only what is left over a limit (`runs/route-9.rst`).
 - The fix stage and the round size buffers by two procedures with different margins, and the touch stage repeats two pieces of the other post-route stages (`runs/route-9.rst`, open in the flow).
 
@@ -66,7 +66,7 @@ The RTL is frozen at commit 5494810, the last commit to change `rtl/`. A later c
 - `scripts/scan_shift_sim.py`, which shifts a pattern through all eight chains of the placed netlist in Icarus;
 - a check that `signoff/iqc_engine.power.toml` matches its generator, `scripts/feed_points.py`.
 
-`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route repair (`make eco`, one round unless `ECO_ROUNDS` asks for more), the fix stage (`make fix`), the touch stage (`make touch`, sizing alone for the last electrical misses, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation) and the whole `signoff run` of the base. It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets. `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The post-route stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
+`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route repair (`make eco`, one round unless `ECO_ROUNDS` asks for more), the fix stage (`make fix`), the touch stage (`make touch`, sizing alone for the last electrical misses, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation), the whole `signoff run` of the base, and `make correlation`, which times the final database on sign-off's SPEF and on the flow's estimates (closure item C1, `scripts/correlation.py` through `scripts/listed.py`). It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets. `make groute-estimate` reports the global-route stage's database on the flow's estimate and on the merged one (`runs/correlation-2.rst`). `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The post-route stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
 
 ## Tools
 
