@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix touch final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report signoff record route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix touch final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
@@ -254,11 +254,12 @@ scan-place: place
 # database of CLOCK_STAGE (cts by default)
 CLOCK_STAGE ?= cts
 clock-report:
-	for corner in slow typ fast; do \
-	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl \
-	    > $(BUILD)/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || { cat $(BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt; tail -3 $(BUILD)/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
-	  cat $(BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
-	done
+	scripts/clock_reports.sh $(CLOCK_STAGE)
+
+# the same on the final database with sign-off's extraction at each corner, after
+# the base's sign-off has written it; misses held to signoff/pending
+final-clock-report: final
+	$(LISTED) final-clock-report -- scripts/clock_reports.sh final build/signoff/$(DESIGN)/parasitics
 
 # sign-off of the routed design: the project's own checks, then the command
 signoff: gds handoff xcheck
@@ -268,6 +269,7 @@ signoff: gds handoff xcheck
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) correlation || status=1; \
+	$(MAKE) final-clock-report || status=1; \
 	$(MAKE) respin-checks || status=1; \
 	signoff run signoff/$(DESIGN)_respin.toml -j 8 --out build/signoff/$(DESIGN)_respin || status=1; \
 	exit $$status

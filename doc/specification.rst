@@ -698,6 +698,14 @@ following (run cts-2, placement estimates):
      - 104.0
      - -0.093
 
+On the routed database of run route-9, ``make final-clock-report`` runs the same script on sign-off's extraction at
+each corner. It reads an insertion delay of 2.007 / 2.223 / 2.524 ns at the slow corner, 1.272 / 1.403 / 1.584 ns
+at the typical and 0.858 / 0.944 / 1.064 ns at the fast one. The worst port register is +0.224 ns from the mean
+(rx, slow), the worst clock-pin slew at the typical corner is 68.5 ps, and ``reg_clk`` is +0.112 ns from ``clk``
+at the slow corner and +0.015 ns at the fast one. Thirteen registers of delay lines 2 and 3 exceed the 2.5 ns
+target by up to 24 ps. Their branch buffer stands at the core's west edge, about 300 um from its leaf buffers. This
+is a listed miss.
+
 The SRAM clock pins are not leaves of that tree. A second ``sg13g2_buf_16`` beside the pin buffer drives one buffer
 for the delay lines, one for the banks and one for the coefficient store, each driving a buffer beside every macro
 of its group. The early clock E, the time by which a macro is clocked before the mean register, has a window. The

@@ -69,7 +69,19 @@ proc set_wire_rc {args} {
 }
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# CLOCK_SPEF: a routed database's extraction at this corner (sign-off's), read
+# in place of the placement estimate
+if {[info exists ::env(CLOCK_SPEF)]} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    error "clock report: no SPEF $::env(CLOCK_SPEF)"
+  }
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted parasitics ([file tail $::env(CLOCK_SPEF)])"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 # Arrival midway between the early and the late clock path, as port budgets
 # count it, so that the derates cancel.
@@ -112,27 +124,38 @@ proc say {text} {
   puts $stream $text
 }
 set failures {}
-proc miss {text} {
+proc miss {item text} {
   global failures
   lappend failures $text
-  say "FAIL $text"
+  say "FAIL $item: $text"
 }
 
-say "clock report: $stage database, $corner corner, placement parasitics"
+say "clock report: $stage database, $corner corner, $parasitics"
 
 # insertion delay
 set core_pins [register_pins clk]
 lassign [spread $core_pins] core_min core_mean core_max
-say [format "clk: %d registers, insertion delay min %.3f mean %.3f max %.3f ns" [llength $core_pins] $core_min $core_mean $core_max]
+set core_latest ""
+set core_late 0
+foreach pin $core_pins {
+  if {$core_latest eq "" || [arrival $pin] > [arrival $core_latest_pin]} {
+    set core_latest_pin $pin
+    set core_latest [get_full_name $pin]
+  }
+  if {[arrival $pin] > $insertion_limit} {
+    incr core_late
+  }
+}
+say [format "clk: %d registers, insertion delay min %.3f mean %.3f max %.3f ns (latest %s)" [llength $core_pins] $core_min $core_mean $core_max $core_latest]
 if {$corner eq "slow" && $core_max > $insertion_limit} {
-  miss [format "clk insertion delay %.3f ns over %.3f at the slow corner" $core_max $insertion_limit]
+  miss insertion [format "clk insertion delay %.3f ns over %.3f at the slow corner (%s), %d registers over" $core_max $insertion_limit $core_latest $core_late]
 }
 set register_pins [register_pins reg_clk]
 lassign [spread $register_pins] register_min register_mean register_max
 say [format "reg_clk: %d registers, insertion delay min %.3f mean %.3f max %.3f ns, mean %+.3f ns from clk's" \
   [llength $register_pins] $register_min $register_mean $register_max [expr {$register_mean - $core_mean}]]
 if {abs($register_mean - $core_mean) > $register_offset_limit} {
-  miss [format "reg_clk mean %+.3f ns from clk's, over %.2f" [expr {$register_mean - $core_mean}] $register_offset_limit]
+  miss reg-clk [format "reg_clk mean %+.3f ns from clk's, over %.2f" [expr {$register_mean - $core_mean}] $register_offset_limit]
 }
 
 # port registers of each interface, against the mean of all clk registers
@@ -194,7 +217,7 @@ foreach {interface patterns} {
     $interface [dict size $pins] [expr {$x / [dict size $pins]}] [expr {$y / [dict size $pins]}] \
     $low $mean $high $worst $worst_name $over $port_limit]
   if {$over > 0} {
-    miss [format "%s: %d port registers more than %.2f ns from the mean clock arrival" $interface $over $port_limit]
+    miss port-$interface [format "%d port registers more than %.2f ns from the mean clock arrival" $over $port_limit]
   }
 }
 
@@ -248,7 +271,7 @@ foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells
 say [format "clock-pin slew: worst %.1f ps (%s), %d pins over %.0f ps" \
   [expr {$worst_slew * 1000}] $worst_slew_pin $over [expr {$slew_limit * 1000}]]
 if {$corner eq "typ" && $over > 0} {
-  miss [format "%d clock pins over %.0f ps of slew at the typical corner" $over [expr {$slew_limit * 1000}]]
+  miss slew [format "%d clock pins over %.0f ps of slew at the typical corner" $over [expr {$slew_limit * 1000}]]
 }
 close $stream
 

@@ -16,7 +16,8 @@ Routed layout of run route-9 (`make route-picture`): delay lines in the south-we
 | hold | met in both modes at every corner | met: +0.404 slow, +0.209 typical, +0.098 ns fast, in func and in shift | sign-off of route-9 |
 | register clock | 50 MHz | met | sign-off of route-9 |
 | rounding carry-in (respin) | at least 1 ns of setup slack, slow corner | +1.775 ns slow, +5.549 ns fast, on the respin without case analysis | respin of route-9 (`make respin-checks`) |
-| clock insertion, port skew | the specification's clocking targets | mean `clk` arrival 2.224 ns slow, 1.404 typical, 0.945 fast; port skew 0.224 ns slow (limit 0.5) | sign-off of route-9 |
+| clock insertion, port skew | the specification's clocking targets: insertion at most 2.5 ns slow, port registers within 0.25 ns of the mean | mean `clk` arrival 2.224 ns slow, 1.404 typical, 0.945 fast; port skew 0.224 ns slow (sign-off's limit 0.5) | sign-off of route-9 |
+| clock tree on extraction | the same targets | **latest register 2.524 ns at the slow corner, 13 registers over 2.5 ns** (listed miss); port registers within 0.224 ns, `reg_clk` +0.112 ns slow and +0.015 ns fast from `clk` | `make final-clock-report` on route-9 (74980b4 and later) |
 | clock pin slew | 150 ps at typical | met: worst 66.5 ps | sign-off of route-9 |
 | slew, capacitance | Liberty limits | met at every corner in both modes | sign-off of route-9 |
 | antenna | ratio 200 | met: no net over | sign-off of route-9 |
@@ -37,6 +38,7 @@ Routed layout of run route-9 (`make route-picture`): delay lines in the south-we
 Open, in `signoff/pending` or listed here:
 
 - **Spares:** the centre bands of the two-port macros, 131.2 um against 100 um (C9). After the respin, the two status clusters keep no spare flop.
+- **Clock insertion delay on extraction** (`final-clock-report/insertion`): `flow/clock_report.tcl` on route-9's final database with sign-off's slow extraction finds 13 read registers of delay lines 2 and 3 (and a spare cluster's flops) at up to 2.524 ns, against the specification's 2.5 ns. Placement estimates had read 2.441 ns on the tree's database. Their branch buffer stands at the core's west edge, about 300 um from the leaf buffers it drives. Setup and hold pass at sign-off. Mending it moves the clock tree, so it waits for the next run from the tree stage.
 - **C1, estimates against sign-off** (`correlation/global-route-estimate` in `signoff/pending`): on route-9's final database (`make correlation` at 295dd82, `runs/correlation-2.rst`) the global-route estimate reads -0.242 ns against sign-off's +0.344 ns, 0.586 ns pessimistic against the goal of about 0.2 ns: its gcell-sized guides read nets of a few microns at twice their wire, and route-9's worst paths are arithmetic chains of such nets. A merged estimate, short nets (under 5 fF) from Steiner trees and the rest from the guides, reads +0.378 ns (+0.034 ns, median offset +0.016 ns over 1,147 endpoints) and is what `make groute-estimate` reports for judging at global route; the global-route stage still repairs on the plain estimate, which costs area, not slack. The merged estimate's threshold was set on route-9 alone.
 - **Weak drivers on long nets:** the worst path at sign-off still runs through an `sg13g2_o21ai_1` at 2.19 ns of slew on 146 fF; the fix stage's full route can double the load of a long net, and the touch stage mends only what is left over a limit (`runs/route-9.rst`).
 - The fix stage and the round size buffers by two procedures with different margins, and the touch stage repeats two pieces of the other post-route stages (`runs/route-9.rst`, open in the flow).
@@ -66,7 +68,7 @@ The RTL is frozen at commit 5494810, the last commit to change `rtl/`. A later c
 - `scripts/scan_shift_sim.py`, which shifts a pattern through all eight chains of the placed netlist in Icarus;
 - a check that `signoff/iqc_engine.power.toml` matches its generator, `scripts/feed_points.py`.
 
-`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route repair (`make eco`, one round unless `ECO_ROUNDS` asks for more), the fix stage (`make fix`), the touch stage (`make touch`, sizing alone for the last electrical misses, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation), the whole `signoff run` of the base, and `make correlation`, which times the final database on sign-off's SPEF and on the flow's estimates (closure item C1, `scripts/correlation.py` through `scripts/listed.py`). It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets. `make groute-estimate` reports the global-route stage's database on the flow's estimate and on the merged one (`runs/correlation-2.rst`). `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The post-route stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
+`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route repair (`make eco`, one round unless `ECO_ROUNDS` asks for more), the fix stage (`make fix`), the touch stage (`make touch`, sizing alone for the last electrical misses, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation), the whole `signoff run` of the base, and `make correlation`, which times the final database on sign-off's SPEF and on the flow's estimates (closure item C1, `scripts/correlation.py` through `scripts/listed.py`). It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets, on placement estimates (`scripts/clock_reports.sh`). `make final-clock-report`, part of `make signoff`, does the same on the final database with sign-off's extraction at each corner. `make groute-estimate` reports the global-route stage's database on the flow's estimate and on the merged one (`runs/correlation-2.rst`). `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The post-route stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
 
 ## Tools
 
