@@ -17,7 +17,7 @@ Routed layout of run route-9 (`make route-picture`): delay lines in the south-we
 | register clock | 50 MHz | met | sign-off of route-9 |
 | rounding carry-in (respin) | at least 1 ns of setup slack, slow corner | +1.775 ns slow, +5.549 ns fast, on the respin without case analysis | respin of route-9 (`make respin-checks`) |
 | clock insertion, port skew | the specification's clocking targets: insertion at most 2.5 ns slow, port registers within 0.25 ns of the mean | mean `clk` arrival 2.224 ns slow, 1.404 typical, 0.945 fast; port skew 0.224 ns slow (sign-off's limit 0.5) | sign-off of route-9 |
-| clock tree on extraction | the same targets | **latest register 2.524 ns at the slow corner, 13 registers over 2.5 ns** (listed miss); port registers within 0.224 ns, `reg_clk` +0.112 ns slow and +0.015 ns fast from `clk` | `make final-clock-report` on route-9 (74980b4 and later) |
+| clock tree on extraction | the same targets | **latest register 2.524 ns at the slow corner, 13 registers over 2.5 ns** (listed miss); port registers within 0.224 ns, `reg_clk` +0.112 ns slow and +0.015 ns fast from `clk` | `make final-clock-report` (e9e590e) on route-9 |
 | clock pin slew | 150 ps at typical | met: worst 66.5 ps | sign-off of route-9 |
 | slew, capacitance | Liberty limits | met at every corner in both modes | sign-off of route-9 |
 | antenna | ratio 200 | met: no net over | sign-off of route-9 |
