@@ -256,6 +256,31 @@ Its netlist and DEF are byte for byte those of route-9's build, and ``strmcmp`` 
 two GDS files. The 91 figures of its base sign-off and the 96 of its respin sign-off, run times aside, equal those of route-9's
 release runs.
 
+Clock tree on extraction
+------------------------
+
+After the release, ``make final-clock-report`` (commit e9e590e) ran ``flow/clock_report.tcl`` on route-9's final
+database with sign-off's extraction at each corner, where the tree had only been measured on placement estimates:
+
+.. code-block:: text
+
+   clock report: final database, slow corner, extracted parasitics (slow_1p08V_125C.spef)
+   clk: 6222 registers, insertion delay min 2.007 mean 2.223 max 2.524 ns (latest u_measure_path.line[2].delay_line.read_data[19]_reg/CLK)
+   FAIL insertion: clk insertion delay 2.524 ns over 2.500 at the slow corner (u_measure_path.line[2].delay_line.read_data[19]_reg/CLK), 13 registers over
+   reg_clk: 97 registers, insertion delay min 2.320 mean 2.335 max 2.359 ns, mean +0.112 ns from clk's
+   rx     128 port registers at  788, 585 um: min 2.119 mean 2.249 max 2.447 ns, worst +0.224 from the mean (u_measure_path.ingest.write_data[94]_reg), 0 over 0.25
+   clock-pin slew: worst 68.5 ps (u_loop_sequencer.residual[52]_reg/CLK), 0 pins over 150 ps    (typical)
+   clk: 6222 registers, insertion delay min 0.858 mean 0.944 max 1.064 ns                          (fast)
+
+The 13 registers are read registers of delay lines 2 and 3 and the two flops of ``spare_58``, at the delay lines'
+pin channel, on leaf buffers 26, 27, 28 and 32. Those leaves hang on ``clkbuf_7_20__f_clk_root_regs``, which stands at
+the core's west edge (46, 293 um), about 300 um from them (312 fF on its net). The leaf buffer of the latest register
+takes 0.348 ns from that buffer's output. The tree's database read 2.441 ns on placement estimates. The miss is
+24 ps against the specification's 2.5 ns, which bounds the derates' cost on unshared clock paths. Setup and hold
+pass at sign-off with it, and it stands in ``signoff/pending`` as ``final-clock-report/insertion``. Mending it means
+placing that branch buffer between its driver and its leaves in the tree stage, and every later stage then runs
+again. This was not done in this run.
+
 Open in the flow
 ----------------
 
