@@ -8,7 +8,7 @@ Routed layout of run route-9 (`make route-picture`): delay lines in the south-we
 
 ## State
 
-**The base revision is signed off: SIGNOFF PASS for `iqc_engine` on route-9** (`signoff run signoff/iqc_engine.toml -j 8`, 30 checks passed, frozen, rebuilt, levels and faults not applicable). Route-9 ran in route-8's build folder with `FLOW_THREADS=14`: the stages through the post-route round kept their databases, since the content of their inputs had not changed, and the fix stage, the new touch stage, the final database, GDS and hand-off views ran on the flow of commit 30e9393 (the fix stage's comments were corrected in that commit after its run, with its code unchanged). The metal respin of both late changes is signed off too: **SIGNOFF PASS for `iqc_engine_respin`** (31 checks passed, frozen and the zero-change goals among them). Both configurations then passed `signoff run --release` (the release bars, nothing open): **release 1.0 is commit 4588edd**. `FLOW_THREADS=14 make signoff` in a fresh clone, at commit 4588edd, gave SIGNOFF PASS for both revisions with every figure of the table above, and its own checks passed, the spare checks with their listed misses. Its stages through the fix and touch stages had been built in the same clone, from an empty build folder, by `make eco` at 56a00d8 and `make touch` at 30e9393, whose inputs are those of 4588edd, so `make signoff` kept them and ran the rest in 52 minutes 50 seconds. Its netlist and DEF are byte for byte those of route-9's build, and `strmcmp` finds no difference between the two GDS files. Records are in `runs/`, this run's in `runs/route-9.rst`.
+**The base revision is signed off: SIGNOFF PASS for `iqc_engine` on route-9** (`signoff run signoff/iqc_engine.toml -j 8`, 30 checks passed, frozen, rebuilt, levels and faults not applicable). Route-9 ran in route-8's build folder with `FLOW_THREADS=14`: the stages through the post-route round kept their databases, since the content of their inputs had not changed, and the fix stage, the new touch stage, the final database, GDS and hand-off views ran on the flow of commit 30e9393 (the fix stage's comments were corrected in that commit after its run, with its code unchanged). The metal respin of both late changes is signed off too: **SIGNOFF PASS for `iqc_engine_respin`** (31 checks passed, frozen and the zero-change goals among them). Both configurations then passed `signoff run --release` (the release bars, nothing open): **release 1.0 is commit 4588edd**. `FLOW_THREADS=14 make signoff` in a fresh clone, at commit 4588edd, gave SIGNOFF PASS for both revisions with every figure of the table above, and its own checks passed, the spare checks with their listed misses. Its stages through the fix and touch stages had been built in the same clone, from an empty build folder, by `make eco` at 56a00d8 and `make touch` at 30e9393, whose inputs are those of 4588edd, so `make signoff` kept them and ran the rest in 52 minutes 50 seconds. Its netlist and DEF are byte for byte those of route-9's build, and `strmcmp` finds no difference between the two GDS files. The same clone ran `FLOW_THREADS=14 make signoff` again at commit b029cee, which adds `make correlation` and `make final-clock-report` to it. It kept every stage and gave SIGNOFF PASS for both revisions in 38 minutes 46 seconds, with setup +0.344 ns and hold +0.098 ns. Both new checks ended OPEN, on their listed misses only. Records are in `runs/`, this run's in `runs/route-9.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
