@@ -75,3 +75,13 @@ max = 1025
 [[goal]]
 figure = "die_area_um2"
 max = 3410000
+
+# release 1.1: area and power recovery against route-9
+# (1,000,288 um2 of cells, 86.4 mW on the workload)
+[[goal]]
+figure = "cell_area_um2"
+max = 910000
+
+[[goal]]
+figure = "power_mw"
+max = 78
