@@ -18,6 +18,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Data transitions stop at the slow Liberty's second-largest slew index, so that no delay is read at the edge of
+# its tables.
+set_max_transition 1.263 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # clk: scan chains

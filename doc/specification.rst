@@ -621,6 +621,17 @@ Metal5 straps cross every SRAM to reach its ``VDD!``, ``VDDARRAY!`` and ``VSS!``
 pins are its TopMetal1 straps. Static IR drop is held to 2.5% on each rail with the supply applied at the points where
 the chip's TopMetal2 straps cross them, at the pitch given in the integration notes.
 
+Electrical limits
+~~~~~~~~~~~~~~~~~
+
+A data pin must see a transition of at most 1.263 ns at every corner and in both modes. The kit's slow Liberty
+indexes its delay tables by input transition up to 2.5074 ns, which is also its default limit, and 1.263 ns is the
+index below it, so no delay is read from the last interval of a table. Route-9's worst path passed 2.19 ns at an
+``sg13g2_o21ai_1`` on 146 fF there. Both modes' constraints set the limit on the whole design, so that every repair
+of the flow and the sign-off electrical check hold it. SRAM inputs keep their own Liberty limit (0.595 ns at the
+slow corner), and clock pins the limit of the clock tree below. Capacitance and fanout stay at the kit's Liberty
+limits, 0.3 pF for each unit of drive and 8 loads.
+
 Clock tree
 ~~~~~~~~~~
 

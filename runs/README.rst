@@ -16,7 +16,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - hold (ns)
      - overflow
      - DRC
-     - area (um2)
+     - area
    * - synth-1 (LANES 4)
      - a64cb52
      - synthesis
@@ -25,7 +25,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - not timed
      - none
      - not run
-     - 616,720 standard cells
+     - 616,720 um² of standard cells
    * - synth-1 (LANES 3)
      - 4a91030
      - synthesis
@@ -34,7 +34,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - not timed
      - none
      - not run
-     - 532,966 standard cells
+     - 532,966 um² of standard cells
    * - place-1a
      - working tree after 92aacb9
      - global placement, detailed placement failed
@@ -43,7 +43,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - not timed
      - 27.6% of placement tiles (estimate)
      - not run
-     - 604,043 movable
+     - 604,043 um² of movable cells
    * - place-1b, groute-1
      - working tree at 146f347
      - global route
@@ -79,7 +79,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - not timed
      - not run
      - not run
-     - 1,810,153 design (56%)
+     - 1,810,153 um² of cells and macros (56% utilization)
    * - groute-1e
      - 92438c8
      - global route, no clock tree
@@ -88,7 +88,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - -0.584 (ideal clocks)
      - 354 edges
      - not run
-     - 1,810,153 design
+     - 1,810,153 um² of cells and macros
    * - place-1f
      - 1069c95
      - detailed placement
@@ -97,7 +97,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - not timed
      - not run
      - not run
-     - 1,849,319 design (57%)
+     - 1,849,319 um² of cells and macros (57% utilization)
    * - cts-1a
      - working tree before 1069c95
      - clock tree, hold repair, failed legalization
@@ -115,7 +115,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - not timed
      - not run
      - not run
-     - 1,853,240 design (56%)
+     - 1,853,240 um² of cells and macros (56% utilization)
    * - cts-1c
      - e44c305
      - clock tree and repair, placement parasitics; global route -0.269 after repair (placement estimates)
@@ -124,7 +124,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - +0.030
      - not run
      - not run
-     - 1,945,163 design (59%)
+     - 1,945,163 um² of cells and macros (59% utilization)
    * - route-1
      - e44c305
      - global route failed with congestion
@@ -160,7 +160,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - -0.028
      - 0
      - not run
-     - 1,979,863 design (60%)
+     - 1,979,863 um² of cells and macros (60% utilization)
    * - groute-5
      - f582b87
      - global route, two repair passes
@@ -178,7 +178,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - +0.036 func fast; -2.516 shift slow
      - 0
      - 119 router markers; 163,642 M1.b, 27,148 M1.e, 27 M2.b
-     - 947,066 cells (60%)
+     - 947,066 um² of standard cells (60% utilization)
    * - route-3
      - 19e3744
      - detailed route, GDS, whole sign-off
@@ -187,7 +187,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - -0.381 func fast; -0.425 shift fast
      - 0
      - 0 router markers; DRC clean
-     - 58% placed
+     - 58% utilization
    * - cts-2
      - d82ca37
      - clock tree and repair, placement parasitics; global route -0.269 after repair (placement estimates)
@@ -196,7 +196,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - +0.030
      - not run
      - not run
-     - 1,919,771 design (58%)
+     - 1,919,771 um² of cells and macros (58% utilization)
    * - correlation-1
      - ac15666, on the databases of route-3
      - re-timing only
@@ -223,7 +223,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - -0.354
      - 0
      - not run
-     - 1,981,826 design (60%)
+     - 1,981,826 um² of cells and macros (60% utilization)
    * - eco-1
      - b3fe2c6 and 89ece61, on route.odb of route-3
      - one post-route repair round, routed and filled; stage's own extraction as sign-off's
@@ -250,7 +250,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - -0.677 slow, -0.547 fast extracted
      - 0
      - 0 router markers, 105 antenna nets
-     - 1,950,818 design (59%) at global route
+     - 1,950,818 um² of cells and macros (59% utilization) at global route
    * - groute-6
      - 5e51aea with the first form of the floorplan change of 7f5df95 (band only)
      - global route; band under the banks blocked
@@ -259,7 +259,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - -0.265
      - 0
      - not run
-     - 1,934,071 design (59%) at global route
+     - 1,934,071 um² of cells and macros (59% utilization) at global route
    * - route-7 (eco)
      - 5e51aea
      - post-route round and whole sign-off
@@ -268,7 +268,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - +0.545 slow, +0.189 fast, both modes
      - 0
      - routing FAIL: 9,355 minimum-area markers (patches dropped by the stage's last save) and 15 spacing markers
-     - 999,662 cells
+     - 999,662 um² of standard cells
    * - route-7 (fix)
      - 33e22e9 (respin 6190ae5)
      - fix stage, GDS, whole sign-off of base and respin
@@ -277,7 +277,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - +0.506 slow, +0.169 fast, both modes
      - 0
      - router clean, DRC and LVS clean; 1 antenna net
-     - 1,000,349 cells
+     - 1,000,349 um² of standard cells
    * - route-8
      - 81c43b2 (respin on the same build)
      - every stage from synthesis, GDS, whole sign-off of base and respin
@@ -286,7 +286,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - +0.433 slow, +0.105 fast, both modes
      - 0
      - router clean, DRC and LVS clean, no antenna net; 2 slew and 2 capacitance pins
-     - 1,000,692 cells
+     - 1,000,692 um² of standard cells
    * - route-9
      - 30e9393 (respin on the same build)
      - fix and touch stages on route-8's round, GDS, whole sign-off of base and respin
@@ -295,7 +295,7 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - +0.404 slow, +0.098 fast, both modes
      - 0
      - router clean, DRC and LVS clean, no antenna net, no slew or capacitance pin; SIGNOFF PASS for the base
-     - 1,000,288 cells
+     - 1,000,288 um² of standard cells
 
 Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
