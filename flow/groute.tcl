@@ -20,18 +20,40 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# Guides cover whole gcells, so the global-route estimate reads nets within one
+# or two gcells at about twice their wire, and setup 0.59 ns short of sign-off
+# on route-9 (runs/correlation-2.rst). Repair reads a merged estimate instead:
+# nets whose Steiner estimate is under 5 fF take it, the rest keep the guides.
+# The global-route SPEF is written last, so that it stays the resizer's source
+# and nets changed after read_spef are estimated again from their new guides.
+# With read_spef alone those nets are timed with no wire at all (EST-0027).
+proc read_merged_estimate {} {
+  global build root
+  set stem $build/groute_parasitics
+  estimate_parasitics -placement -spef_file ${stem}_placement.spef
+  estimate_parasitics -global_routing -spef_file ${stem}_groute.spef
+  foreach corner {slow fast} {
+    puts [exec python3 $root/scripts/merge_spef.py ${stem}_groute_$corner.spef ${stem}_placement_$corner.spef 5 ${stem}_merged_$corner.spef]
+    read_spef -corner $corner ${stem}_merged_$corner.spef
+  }
+}
+
+read_merged_estimate
+puts "groute: merged estimate"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
 # the rounding carry-in path, held a nanosecond short as in placement
 set_case_analysis 1 [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
 set_max_delay 7.138 -through $round_gate
 
-# Repair with global-route parasitics, in two rounds. Nets out of the SRAM
-# channels detour round the macros, which placement estimates do not see, and
-# the nets that repair makes are timed on those estimates until they are routed:
-# one round that read -0.49 ns read -2.16 ns once routed again. The second round
-# sees the first one's buffers routed. Inside an incremental route, setup repair
-# with buffering stopped with GRT-0229, and chained rebuffers stay because
-# remove_buffers crashes once the design is routed (GlobalRouter::removeNet).
+# Repair in two rounds. Nets out of the SRAM channels detour round the macros,
+# which placement estimates do not see, and a round on those estimates that read
+# -0.49 ns read -2.16 ns once routed again. The second round sees the first one's
+# buffers routed and their short nets merged again. Inside an incremental route,
+# setup repair with buffering stopped with GRT-0229, and chained rebuffers stay
+# because remove_buffers crashes once the design is routed.
 foreach round {1 2} {
   spares_released {
     repair_design -slew_margin 10 -cap_margin 10
@@ -39,7 +61,7 @@ foreach round {1 2} {
   }
   legalize -max_displacement {300 150}
   global_route -congestion_report_file $build/groute_repaired_$round.rpt
-  estimate_parasitics -global_routing
+  read_merged_estimate
   puts "groute: repair round $round"
   report_worst_slack -max -digits 3
   report_tns -digits 3
@@ -63,11 +85,15 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
-# reports on global-route parasitics, which the placement estimates read
-# nearly 2 ns short of sign-off (runs/correlation-1.rst)
+# reports on the merged estimate, after the plain one's worst slack
 unset_path_exceptions -through $round_gate
 unset_case_analysis [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
 estimate_parasitics -global_routing
+puts "groute: global-route estimate"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+read_merged_estimate
+puts "groute: merged estimate"
 report_round_path $build/groute_round_path.rpt
 report_read_nets $build/groute_read_nets.rpt
 report_worst_slack -max -digits 3
