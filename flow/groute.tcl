@@ -22,7 +22,7 @@ report_tns -digits 3
 
 # Guides cover whole gcells, so the global-route estimate reads nets within one
 # or two gcells at about twice their wire, and setup 0.59 ns short of sign-off
-# on route-9 (runs/correlation-2.rst). Repair reads a merged estimate instead:
+# on route-9 (run record correlation-2). Repair reads a merged estimate instead:
 # nets whose Steiner estimate is under 5 fF take it, the rest keep the guides.
 # The global-route SPEF is written last, so that it stays the resizer's source
 # and nets changed after read_spef are estimated again from their new guides.
