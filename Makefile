@@ -294,8 +294,8 @@ correlation: final
 	  global-route-estimate=$(CORRELATION)/estimated.txt.endpoints placement-estimate=$(CORRELATION)/placement.txt.endpoints \
 	  merged-estimate=$(CORRELATION)/merged.txt.endpoints
 
-# the global-route stage's result on the merged estimate, the one to judge ideas by
-# (runs/correlation-2.rst); the stage itself repairs on the plain estimate
+# the global-route stage's result on its plain estimate and on the merged one it
+# repairs on, timed with sign-off's cell library (runs/correlation-2.rst)
 GROUTE_ESTIMATE := $(BUILD)/groute_estimate
 groute-estimate: groute
 	rm -rf $(GROUTE_ESTIMATE)
