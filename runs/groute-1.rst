@@ -30,8 +30,9 @@ unused ``A_DOUT`` pins of the delay lines.
 Results
 -------
 
-The stage ran with ``FLOW_THREADS=3`` on route-9's ``cts.odb`` (commit 5654759, ``make groute``). Its log, kit
-library and scan inputs free:
+The stage ran with ``FLOW_THREADS=3`` on route-9's ``cts.odb`` (commit 5654759, ``make groute``), and again at
+b402f45, which changes a comment only, with the same figures and the same repair cells. Its log, kit library and scan
+inputs free:
 
 .. code-block:: text
 
@@ -86,7 +87,7 @@ kinds in either run.
      - -0.001 (merged estimate)
    * - wall time
      - 202 s at 14 threads
-     - 242 s at 3 threads
+     - 242 s and 269 s at 3 threads
 
 The merged estimate reads +0.260 ns, above the +0.15 ns aimed at, with a thirteenth of the repair cells. Its worst
 endpoints are the bank bins (``bin_tone_q[35]``), lane 1's ``diff_q[16]`` and the fit ring's ``head[34]``, the same
