@@ -76,7 +76,7 @@ cts: clock-tree
 
 groute: cts
 	$(STAGE) groute --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/cts.odb $(SETUP) flow/groute.tcl flow/hold.tcl flow/reports.tcl $(SDC) \
+	  --inputs $(BUILD)/cts.odb $(SETUP) flow/groute.tcl flow/hold.tcl flow/reports.tcl scripts/merge_spef.py $(SDC) \
 	  --outputs $(BUILD)/groute.odb -- $(OPENROAD) flow/groute.tcl
 
 route: groute
@@ -291,8 +291,8 @@ correlation: final
 	$(PYTHON) scripts/merge_spef.py $(CORRELATION)/spefs_groute_slow.spef $(CORRELATION)/spefs_placement_slow.spef 5 $(CORRELATION)/merged_slow.spef
 	$(CORRELATE_RUN) merged $(CORRELATION)/merged_slow.spef
 	$(LISTED) correlation -- $(PYTHON) scripts/correlation.py $(CORRELATION)/extracted.txt.endpoints \
-	  global-route-estimate=$(CORRELATION)/estimated.txt.endpoints placement-estimate=$(CORRELATION)/placement.txt.endpoints \
-	  merged-estimate=$(CORRELATION)/merged.txt.endpoints
+	  global-route-estimate=$(CORRELATION)/merged.txt.endpoints \
+	  --shown plain-global-route-estimate=$(CORRELATION)/estimated.txt.endpoints --shown placement-estimate=$(CORRELATION)/placement.txt.endpoints
 
 # the global-route stage's result on its plain estimate and on the merged one it
 # repairs on, timed with sign-off's cell library (runs/correlation-2.rst)

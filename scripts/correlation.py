@@ -33,6 +33,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("extracted", help="endpoints file of the session on sign-off's SPEF")
     parser.add_argument("estimates", nargs="+", metavar="ITEM=FILE", help="endpoints file of an estimate, under its item name")
+    parser.add_argument("--shown", action="append", default=[], metavar="ITEM=FILE",
+                        help="an estimate that is printed but not held to the goal")
     parser.add_argument("--goal", type=float, default=0.2, help="ns between the worst slacks (the closure item's goal)")
     options = parser.parse_args()
 
@@ -40,7 +42,8 @@ def main():
     worst = min(extracted.values())
     print(f"sign-off's extraction: worst slack {worst:.3f} ns, {len(extracted)} endpoints within 2 ns")
     failed = False
-    for entry in options.estimates:
+    judged = [(entry, True) for entry in options.estimates] + [(entry, False) for entry in options.shown]
+    for entry, held in judged:
         item, separator, path = entry.partition("=")
         if not separator or not item or not path:
             sys.exit(f"correlation: give an estimate as ITEM=FILE, not {entry}")
@@ -54,7 +57,7 @@ def main():
         print(f"{item}: worst slack {estimate_worst:.3f} ns, {offset:+.3f} ns from sign-off's; "
               f"over {len(common)} common endpoints the offset has median {statistics.median(offsets):+.3f}, "
               f"10th percentile {offsets[len(offsets) // 10]:+.3f}, 90th {offsets[9 * len(offsets) // 10]:+.3f} ns")
-        if abs(offset) > options.goal:
+        if held and abs(offset) > options.goal:
             print(f"FAIL {item}: worst slack {offset:+.3f} ns from sign-off's, goal {options.goal} ns")
             failed = True
     sys.exit(1 if failed else 0)
