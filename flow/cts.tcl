@@ -110,12 +110,15 @@ puts [format "cts: trunk of %d buffers from the clk pin towards the root at %.0f
 
 # The kit's fanout limit of 8 binds the clock nets too, so leaves take eight
 # sinks at most. The trunk and the gated nets are named, so that the trunk is
-# kept and every gated branch gets a tree of its own.
+# kept and every gated branch gets a tree of its own. The builder's dummy loads
+# (639 cells on route-9) are left out: without them the latest register moved
+# by 5 ps and the port registers by 3 ps at most (run tree-1), and the later
+# steps of this stage balance the branches.
 set register_port_net [[$block findBTerm reg_clk] getNet]
 clock_tree_synthesis -clk_nets [join [concat clk_root $gated_nets [list [$register_port_net getName]]]] \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 200 -buf_list {sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 -repair_clock_nets
+  -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
 
 proc place_at_centre {inst iterms} {
   set x 0
@@ -268,13 +271,178 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $far_gates clock gates far from their buffers get a buffer beside them"
 
+# The builder's branch points that fall on a macro are legalized into the
+# nearest channel, often the gap between the delay-line pairs: on route-9
+# clkbuf_7_20__f_clk_root_regs drove five leaf buffers up to 660 um away, and
+# its registers arrived 2.524 ns late on extraction. Each buffer of the free
+# tree that drives two or more leaf buffers goes to the centre of its loads,
+# and where that centre lies on a macro, to the load nearest to it. Moving the
+# levels above as well, and the gated trees, made the latest register 0.17 ns
+# later (run tree-1), since each move lengthens the net that feeds the buffer.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - 10 * $dbu}] [expr {[$box yMin] - 10 * $dbu}] \
+      [expr {[$box xMax] + 10 * $dbu}] [expr {[$box yMax] + 10 * $dbu}]]
+  }
+}
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_buffer {inst} {
+  return [string match sg13g2_buf* [[$inst getMaster] getName]]
+}
+
+proc buffer_height {inst} {
+  global heights
+  if {[dict exists $heights $inst]} {
+    return [dict get $heights $inst]
+  }
+  set height 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isOutputSignal] && [tree_buffer $load]} {
+      set height [expr {max($height, [buffer_height $load] + 1)}]
+    }
+  }
+  dict set heights $inst $height
+  return $height
+}
+
+set heights {}
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] && [tree_buffer $inst]} {
+    lappend branches [list $inst [buffer_height $inst]]
+  }
+}
+set moved_branches 0
+foreach entry [lsort -integer -index 1 $branches] {
+  set inst [lindex $entry 0]
+  if {[lindex $entry 1] != 1 || ![string match *clk_root_regs [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) < 100 * $dbu} {
+    continue
+  }
+  if {[on_macro $x $y]} {
+    set nearest ""
+    foreach load $loads {
+      lassign [$load getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set target [list $load_x $load_y]
+      }
+    }
+    lassign $target x y
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved_branches
+}
+puts "cts: $moved_branches branch buffers moved to the centre of their loads"
+
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+
+# The builder's list holds sg13g2_buf_8 alone, so its leaves are eight-times
+# buffers whatever their load. A four-times leaf takes about 0.12 ns longer at
+# the slow corner, so a leaf becomes sg13g2_buf_4 where its latest register
+# arrives by 2.27 ns, which keeps it 0.1 ns inside the 2.5 ns target for the
+# extracted wires, and where the slew at its pins stays within 0.16 ns at the
+# slow corner (about 100 ps at the typical one, against 150 ps). Buffers that
+# drive a clock gate keep their size, since the gate's branch follows them.
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+  }
+  return $worst
+}
+
+proc latest_load {inst} {
+  set latest 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set small_leaf [[ord::get_db] findMaster sg13g2_buf_4]
+set large_leaf [[ord::get_db] findMaster sg13g2_buf_8]
+set candidates {}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|branch_leaf|gate_leaf)} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && ([tree_buffer [$iterm getInst]] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1")} {
+      set leaf 0
+    }
+  }
+  if {$leaf && [latest_load $inst] < 2.27} {
+    lappend candidates $inst
+  }
+}
+foreach inst $candidates {
+  $inst swapMaster $small_leaf
+}
+estimate_parasitics -placement
+set small_leaves 0
+foreach inst $candidates {
+  if {[load_slew $inst] > 0.16} {
+    $inst swapMaster $large_leaf
+  } else {
+    incr small_leaves
+  }
+}
+estimate_parasitics -placement
+puts "cts: $small_leaves leaf buffers resized to sg13g2_buf_4"
+
 # The tree builder clocks every gate at about the same time, but a gate's own
 # branch takes two to five levels, from 36 registers to 718. Each gated branch
 # whose mean arrival at the slow corner is more than 60 ps ahead of the free
 # registers gets buffers ahead of its gate, as long as its latest register
 # stays 0.15 ns ahead of the latest free one.
-source /opt/signoff/sdc.tcl
-set_propagated_clock [all_clocks]
 
 proc clock_sinks {net} {
   set sinks {}
