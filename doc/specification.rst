@@ -634,11 +634,96 @@ with ``sg13g2_buf_8`` every 200 um and leaves of at most eight sinks within 50 u
 binds clock nets too. Where it leaves a root of a short tree with 16 or 32 loads, the loads are split among copies of
 that buffer, so that no level is added.
 
+The builder places a branch point where its topology asks, and one that falls on a macro is legalized into the
+nearest rows, often the gap between the delay-line pairs. Each last-level branch buffer of the free tree that stands
+more than 100 um from the centre of its leaf buffers is therefore moved to that centre, or to the leaf nearest to it
+where the centre lies on a macro. Only this level is moved, because moving the levels above lengthens the nets that
+feed them and made the latest register 0.17 ns later. The builder adds no dummy loads. Its 639 dummy loads in run
+route-9 (7,327 um²) balanced the capacitance of sibling branches, but without them the latest register moved by 5 ps
+and the port registers by 3 ps at most, and the gate and port-register steps below balance the tree in any case.
+
+Leaves are ``sg13g2_buf_8`` by default. A leaf whose latest register arrives by 2.27 ns at the slow corner, and
+which drives no clock gate, is an ``sg13g2_buf_4`` where the slew at its pins stays within 0.16 ns at the slow
+corner. The smaller leaf is about 0.12 ns slower at the slow corner, so these registers stay about 0.1 ns inside the
+insertion target before extraction. The levels above keep the builder's ``sg13g2_buf_8`` and ``sg13g2_buf_16``,
+since four-times branch buffers added about 1 ns of insertion over the ten levels of the free tree.
+
 Each clock gate stands at the centre of its registers, and each gated branch has a tree of its own. The gates'
 branches take two to five levels, from 36 registers to 718, so a branch whose mean arrival is more than 60 ps ahead
 of the free registers gets buffers ahead of its gate, as long as its latest register stays 0.15 ns ahead of the
 latest free one. Port budgets count from the mean arrival of all registers, and a port register more than 0.12 ns
 ahead of that mean gets a buffer of its own on its leaf net.
+
+Of the 6,222 flip-flops and the lockup latch on ``clk``, 3,717 are behind the 11 clock gates and 2,506 are on the
+free clock. ``reg_clk`` clocks 97 flip-flops. A gate's enable is registered logic of its unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gate
+     - Enable
+     - Registers
+     - Clocked
+   * - ``lane_gate`` of each lane (3)
+     - ``start`` or ``busy`` (slot active, pipeline or result pending)
+     - 562 each
+     - in every slot of a sweep
+   * - ``hold_gate`` of each lane (3)
+     - ``last_pipe[4]``
+     - 144 each
+     - once a slot, when the bins are taken
+   * - fit unit ``u_clock_gate``
+     - ``fit_start``, state not ``IDLE``, or ``fit_done``
+     - 718
+     - during a fit or residual pass
+   * - fit ring ``u_head_gate``
+     - ``head_update``, ``tail_write`` or ``rotate``
+     - 36
+     - when the ring's head moves
+   * - fit ring ``u_body_gate``
+     - ``tail_write`` or ``rotate``
+     - 540
+     - when the ring moves
+   * - sequencer ``u_idle_gate``
+     - ``take``, ``engine_active``, or core reset
+     - 250
+     - while a loop runs
+   * - register file ``u_config_gate``
+     - ``config_write``, or core reset
+     - 55
+     - on configuration writes
+
+The free registers are clocked in every cycle. Most of them take new data in every cycle as well, because their
+inputs stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Reason for the free clock
+   * - measurement banks
+     - 1,108
+     - The result pipeline (bin, shift and write stages), the SRAM address and data registers and the 256 output
+       registers at the macro pins load in every cycle without an enable.
+   * - spare clusters
+     - 424
+     - The respin's flags need flip-flops on the free clock.
+   * - ingest
+     - 322
+     - Each chain writes one receive sample per cycle into its delay line.
+   * - pass-through register
+     - 256
+     - The transmit bus moves in every cycle.
+   * - delay-line read registers
+     - 128
+     - The lanes read port B of the delay lines in every cycle.
+   * - register bridge, register file, coefficient store, sequencer, slot tags, reset synchronizer, lockup latch
+     - 268
+     - status, handshake and control registers without a gate (88, 54, 75, 20, 28, 2 and 1)
+
+While a sweep runs, the three lane trees run with the free clock, so 4,192 registers are clocked in nearly
+every cycle. The fraction of time each gate is open in the bench's workload has not been measured.
 
 The targets follow from the period and from sign-off's limits:
 
@@ -668,7 +753,7 @@ The targets follow from the period and from sign-off's limits:
 
 ``flow/clock_report.tcl`` (``make clock-report``) measures these at the slow, typical and fast corners, one corner
 in a session as sign-off times clocks, and fails on a missed target. On the database of the cts stage it gives the
-following (run cts-2, placement estimates):
+following (run tree-1, placement estimates):
 
 .. list-table::
    :header-rows: 1
@@ -680,31 +765,36 @@ following (run cts-2, placement estimates):
      - worst clock-pin slew (ps)
      - ``reg_clk`` mean from ``clk``'s (ns)
    * - slow
-     - 2.084 / 2.256 / 2.448
-     - +0.135 (scan), +0.118 (rx)
-     - 0.929 to 1.415
-     - 162.6 (no limit at this corner)
-     - +0.119
+     - 2.058 / 2.287 / 2.424
+     - +0.126 (rx)
+     - 1.307 to 1.563
+     - 117.1 (no limit at this corner)
+     - +0.016
    * - typical
-     - 1.421 / 1.535 / 1.712
-     - +0.121 (scan), +0.090 (rx)
-     - 0.497 to 0.925
-     - 124.7
-     - -0.032
+     - 1.284 / 1.418 / 1.501
+     - +0.080 (rx)
+     - 0.786 to 0.956
+     - 71.7
+     - +0.005
    * - fast
-     - 1.027 / 1.118 / 1.278
-     - +0.118 (scan), +0.082 (rx)
-     - 0.253 to 0.643
-     - 104.0
-     - -0.093
+     - 0.845 / 0.933 / 0.997
+     - +0.063 (rx)
+     - 0.494 to 0.615
+     - 45.3
+     - +0.009
+
+On the same database the tree holds 339 ``sg13g2_buf_16``, 964 ``sg13g2_buf_8``, 245 ``sg13g2_buf_4`` and 44
+``sg13g2_buf_2`` in 42,070 um². OpenSTA estimates 26.1 mW for these cells at the typical corner on placement
+parasitics, with every clock gate open, against 29.7 mW and 51,638 um² for the tree of run route-9 with its dummy
+loads. The tree of run tree-1 has not been routed, so its insertion delay on extraction is not yet known.
 
 On the routed database of run route-9, ``make final-clock-report`` runs the same script on sign-off's extraction at
 each corner. It reads an insertion delay of 2.007 / 2.223 / 2.524 ns at the slow corner, 1.272 / 1.403 / 1.584 ns
 at the typical and 0.858 / 0.944 / 1.064 ns at the fast one. The worst port register is +0.224 ns from the mean
 (rx, slow), the worst clock-pin slew at the typical corner is 68.5 ps, and ``reg_clk`` is +0.112 ns from ``clk``
 at the slow corner and +0.015 ns at the fast one. Thirteen registers of delay lines 2 and 3 exceed the 2.5 ns
-target by up to 24 ps. Their branch buffer stands at the core's west edge, about 300 um from its leaf buffers. This
-is a listed miss.
+target by up to 24 ps. Their branch buffer stood at the core's west edge, about 300 um from its leaf buffers. This
+is a listed miss until a routed database with the moved branch buffers of run tree-1 is measured.
 
 The SRAM clock pins are not leaves of that tree. A second ``sg13g2_buf_16`` beside the pin buffer drives one buffer
 for the delay lines, one for the banks and one for the coefficient store, each driving a buffer beside every macro
