@@ -112,6 +112,37 @@ foreach inst [$block getInsts] {
     $inst swapMaster $spare_master
   }
 }
+
+# A chain can hop from a spare flop to a cluster 800 um away, and once the flop
+# is back at its own size nothing later can buffer that net, since spare nets
+# are dont_touch from the clock tree on. Such a net gets a repeater beside the flop.
+estimate_parasitics -placement
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match spare*flop* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Q]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [get_property [get_pins [$inst getName]/Q] slew_max] < 0.6} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_repeater_$repeaters]
+  set buffered [odb::dbNet_create $block scan_repeated_$repeaters]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr repeaters
+}
+puts "place: $repeaters long scan nets of spare flops buffered"
 # A buffer that repair puts over a delay line can be 120 um from the nearest row.
 legalize -max_displacement {300 150}
 check_placement -verbose
