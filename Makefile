@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route eco fix touch final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route optimize eco final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
@@ -84,27 +84,23 @@ route: groute
 	  --inputs $(BUILD)/groute.odb $(SETUP) flow/route.tcl \
 	  --outputs $(BUILD)/route.odb -- $(OPENROAD) flow/route.tcl
 
-# setup, hold, slew and antenna repair on extracted parasitics, in rounds
-eco: route
+# repair on extracted parasitics with margins for the full route that ends it
+optimize: route
+	$(STAGE) optimize --build $(BUILD) $(SDC_FAULTS) \
+	  --inputs $(BUILD)/route.odb $(SETUP) flow/optimize.tcl flow/post_route.tcl flow/reports.tcl $(SDC) \
+	  --outputs $(BUILD)/optimize.odb $(BUILD)/optimize_1_slow.spef $(BUILD)/optimize_1_typ.spef $(BUILD)/optimize_1_fast.spef -- \
+	  $(OPENROAD) flow/optimize.tcl
+
+# hold, setup, slew and capacitance on the optimization's extraction, only the changed nets routed again
+eco: optimize
 	$(STAGE) eco --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/route.odb $(SETUP) flow/eco.tcl flow/post_route.tcl flow/reports.tcl $(SDC) \
+	  --inputs $(BUILD)/optimize.odb $(BUILD)/optimize_1_slow.spef $(BUILD)/optimize_1_typ.spef $(BUILD)/optimize_1_fast.spef \
+	    $(SETUP) flow/eco.tcl flow/post_route.tcl flow/wires.tcl flow/reports.tcl $(SDC) \
 	  --outputs $(BUILD)/eco.odb -- $(OPENROAD) flow/eco.tcl
 
-# the last misses mended on the routed database, every signal net routed again on the kept guides
-fix: eco
-	$(STAGE) fix --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/eco.odb $(SETUP) flow/fix.tcl flow/post_route.tcl flow/reports.tcl $(SDC) \
-	  --outputs $(BUILD)/fix.odb -- $(OPENROAD) flow/fix.tcl
-
-# sizing alone for the last electrical misses, only the changed nets routed again
-touch: fix
-	$(STAGE) touch --build $(BUILD) $(SDC_FAULTS) \
-	  --inputs $(BUILD)/fix.odb $(BUILD)/fix_1_slow.spef $(BUILD)/fix_1_typ.spef $(BUILD)/fix_1_fast.spef $(SETUP) flow/touch.tcl flow/post_route.tcl flow/wires.tcl flow/reports.tcl $(SDC) \
-	  --outputs $(BUILD)/touch.odb -- $(OPENROAD) flow/touch.tcl
-
-final: touch
+final: eco
 	$(STAGE) final --build $(BUILD) \
-	  --inputs $(BUILD)/touch.odb $(SETUP) flow/final.tcl \
+	  --inputs $(BUILD)/eco.odb $(SETUP) flow/final.tcl \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def -- $(OPENROAD) flow/final.tcl
 
 # The platform's layer file gets the LEF paths at run time, and the kit's cell

@@ -1,260 +1,174 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-set post_route_input route
+# The optimization stage's own extraction of this database is read rather than
+# made again: an extraction in this session rewrites the wires that the router
+# then reads, and on route-9's touch stage the router stopped on wires at the
+# SRAM pins all over the block (DRT-1010).
+set post_route_input optimize
+set post_route_parasitics {read optimize_1}
 source $root/flow/post_route.tcl
+source $root/flow/wires.tcl
 
-# the rounding carry-in path, held a nanosecond short during repair
-set round_tie [get_pins u_fit_unit.u_round_tie.u_tie/L_LO]
-set round_gate [get_cells -of_objects [get_pins -of_objects [get_nets u_fit_unit.round_enable] -filter "direction == input"]]
-proc hold_round_path {} {
-  global round_tie round_gate
-  set_case_analysis 1 $round_tie
-  set_max_delay 7.138 -through $round_gate
-}
-proc release_round_path {} {
-  global round_tie round_gate
-  unset_path_exceptions -through $round_gate
-  unset_case_analysis $round_tie
-}
+file delete $build/eco_figures.txt
+figures eco before
 
-proc figures {round} {
-  global build
-  set setup [worst_slack slow max]
-  set tns [sta::total_negative_slack_cmd max]
-  set holds {}
-  foreach corner {slow typ fast} {
-    lappend holds [format %.3f [worst_slack $corner min]]
+# Hold is repaired after the last full route, on parasitics that time as
+# sign-off does (route-9's final database read within 1.1 ps of sign-off's hold
+# at every corner). The margin covers what this stage's own route changes: the
+# new cells' nets, which repair times without wire, and the clock leaves of
+# fixed flops that move beside a resized one.
+set hold_margin 0.02
+hold_endpoint_groups eco before $hold_margin
+
+set masters [cell_masters]
+set before [net_signatures]
+lassign [hold_cells] hold_count hold_area
+remove_fill
+global_route -start_incremental
+
+# capacitance past nine tenths of the limit
+set resized [upsize_for_load eco $build/eco_capacitance.rpt 0.27]
+
+# The next drive strength of a cell's own kind in the kit, or nothing.
+proc next_size {master} {
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master match kind size]} {
+    return ""
   }
-  set shift [shift_hold {worst_slack fast min}]
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  set antennas [check_antennas -report_file $build/eco_antennas_$round.rpt]
-  report_round_path $build/eco_round_path_$round.rpt
-  set line [format "eco %s: setup %.3f ns tns %.3f ns, hold slow/typ/fast %s ns, shift hold fast %.3f ns, slew %d cap %d, antenna nets %d" \
-    $round $setup [sta::time_sta_ui $tns] [join $holds /] $shift $slews $caps $antennas]
-  if {$round > 0} {
-    append line [format ", %d nets rerouted, %d route markers, %d s" $::rerouted $::route_markers $::round_seconds]
-  }
-  puts $line
-  set stream [open $build/eco_rounds.txt a]
-  puts $stream $line
-  close $stream
-  return [list $setup $tns [tcl::mathfunc::min {*}$holds $shift] [expr {$slews + $caps}] $antennas]
-}
-
-# pins, locations and masters of every signal net
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${kind}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${kind}_(\[0-9\]+)\$" $name match other] && $other > $size && [lsearch $::dont_use $name] < 0} {
+      lappend sizes $other
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
   }
-  return $signatures
+  if {$sizes eq {}} {
+    return ""
+  }
+  return ${kind}_[lindex [lsort -integer $sizes] 0]
 }
 
-# The router reaches a pin off the routing grid (the SRAM pins and the ports)
-# through a stub that ends in an extended point and turns by a wrong-way jog on
-# the same layer. When a later session rips up such a wire, to clear the way
-# for a new one beside it, the router merges the stub and the jog into one
-# slanted segment and stops (DRT-1010). Rerouting the nets on those pins only
-# moved the fault to their neighbours in the pin row, and rerouting all 3,750 of
-# them through the full channels left 650,000 markers after the first pass, so
-# a round routes every signal net again on the kept guides.
-proc clear_signal_wires {} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
-# Only new and resized cells move; the rest are locked for the legalizer and
-# placed again after it. A resized fixed flop moves and is fixed again.
-proc place_repaired {masters} {
-  global spares
-  set locked {}
-  set fixed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set status [$inst getPlacementStatus]
-    set unchanged [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
-    if {$status eq "PLACED" && $unchanged} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    } elseif {$status eq "FIRM" && !$unchanged} {
-      $inst setPlacementStatus PLACED
-      lappend fixed $inst
-    }
-  }
-  # hold buffers at the register rows of the SRAM pins found no site within
-  # 100 um (DPL-0036 on route-5), so they may go as far as legalization does
-  legalize_outside_corridor -max_displacement {300 150}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $fixed {
-    $inst setPlacementStatus FIRM
-  }
-  foreach spare $spares {
-    [sta::sta_to_db_inst $spare] setPlacementStatus FIRM
-  }
-  puts "eco: [llength $locked] cells locked, [llength $fixed] fixed cells moved"
-}
-
-proc route_changes {name} {
-  global build
-  detailed_route -output_drc $build/${name}_drc.rpt -droute_end_iter 20 -verbose 1
-  set ::route_markers [regexp -all -line {^violation type} [read_file $build/${name}_drc.rpt]]
-}
-
-# The full route of a round moves clock wires too: on route-3, fast hold went
-# from +0.05 ns at repair to -0.178 ns once routed (runs/eco-1.rst), so hold is
-# repaired with a quarter nanosecond in hand.
-set hold_margin 0.25
-
-proc eco_round {round} {
-  global block build
-  set start [clock seconds]
-
-  # fill out of the way
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  set before [net_signatures]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # Repair on the extracted parasitics. Placement estimates for the new nets
-  # stop repair inside an incremental route (EST-0104), so those nets have no
-  # wire until the next round's extraction.
-  global_route -start_incremental
-  upsize_capacitance_violators "eco $round" $build/eco_${round}_capacitance.rpt
-  hold_round_path
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
-  # chained rebuffers stay: removing them inside the incremental route stopped
-  # with GRT-0703 (route-5)
-
-  # Hold repair buffers the scan inputs of spare flops too, which are then free
-  # for it; a spare that it resizes gets its own master back.
-  global spares spare_nets
-  unset_dont_touch $spares
-  unset_dont_touch $spare_nets
-  repair_timing -hold -hold_margin $::hold_margin
-  shift_hold {repair_timing -hold -hold_margin $::hold_margin}
-  set_dont_touch $spares
-  set_dont_touch $spare_nets
-  set restored 0
-  foreach spare $spares {
-    set inst [sta::sta_to_db_inst $spare]
-    set master [dict get $masters [$inst getName]]
-    if {[[$inst getMaster] getName] ne $master} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      incr restored
-    }
-  }
-  puts "eco $round: $restored spares restored"
-  release_round_path
-  place_repaired $masters
-
-  # nets whose pins changed or moved
-  set touched 0
-  set after [net_signatures]
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      incr touched
-    }
-  }
-  global_route -end_incremental
-  set ::rerouted [clear_signal_wires]
-  puts "eco $round: $touched nets changed, $::rerouted routed again"
-  if {[info exists ::env(ECO_KEEP)]} {
-    write_db $build/eco_${round}_repaired.odb
-  }
-  route_changes eco_$round
-
-  # Rerouted long nets can break the antenna rule again, so diodes go in and
-  # the router runs again until the check is clean. That route is incremental
-  # and can meet DRT-1010 near the SRAM pins: the pass's diodes then come out.
-  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-      dict set cells [$inst getName] 1
-    }
-    # a diode on a spare's net would stop on its dont_touch (ODB-0373, route-5)
-    unset_dont_touch $spare_nets
-    repair_antennas -diode_only -iterations 1
-    set_dont_touch $spare_nets
-    if {[catch {route_changes eco_${round}_antenna_$pass} message]} {
-      set removed 0
-      foreach inst [$block getInsts] {
-        if {![dict exists $cells [$inst getName]]} {
-          odb::dbInst_destroy $inst
-          incr removed
-        }
+# Slew misses, read from the timer's table strictly, and SRAM input pins within
+# 3% of their limit: the kit's SRAM Liberty allows 0.5952 ns at the slow
+# corner. With a tenth in hand route-9's touch stage sized 28 register flops in
+# the full rows at the SRAM pins, and 9 of them found no site (DPL-0036).
+proc slew_rows {report} {
+  report_check_types -max_slew -violators > $report
+  set count [sta::max_slew_violation_count]
+  set rows {}
+  foreach line [split [read_file $report] \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line match pin limit slew slack]} {
+      if {[lsearch -exact $rows $pin] < 0} {
+        lappend rows $pin
       }
-      puts "eco $round: antenna pass $pass stopped ($message), $removed diodes taken out"
-      break
+    } elseif {![regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} {
+      error "slew report: unread line '$line' in $report"
     }
   }
-  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-  global_connect
-  set ::round_seconds [expr {[clock seconds] - $start}]
-}
-
-file delete $build/eco_rounds.txt
-extract_corners eco_0
-set last [figures 0]
-
-# Rounds while they gain: worst setup or hold better by 5 ps, or fewer
-# electrical or antenna misses. Each round routes every signal net again (about
-# 30 minutes on 14 threads), so make runs one unless ECO_ROUNDS asks for more.
-set rounds 1
-if {[info exists ::env(ECO_ROUNDS)]} {
-  set rounds $::env(ECO_ROUNDS)
-}
-for {set round 1} {$round <= $rounds} {incr round} {
-  lassign $last setup tns hold electrical antennas
-  if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $antennas == 0} {
-    break
+  if {[llength $rows] != $count} {
+    error "slew report: [llength $rows] pins read from $report, the timer counts $count"
   }
-  eco_round $round
-  # saved before extraction: a database written after it loses the router's
-  # patches (7,891 Metal2 minimum-area markers at sign-off of route-7)
-  save_stage eco
-  set saved 1
-  extract_corners eco_$round
-  set now [figures $round]
-  lassign $now new_setup new_tns new_hold new_electrical new_antennas
-  set gained [expr {$new_setup > $setup + 0.005 || $new_hold > $hold + 0.005 || $new_electrical < $electrical || $new_antennas < $antennas}]
-  set last $now
-  if {!$gained} {
-    break
+  set near 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    set name [get_full_name $pin]
+    if {$slew > 0.97 * 0.5952 && [lsearch -exact $rows $name] < 0} {
+      lappend rows $name
+      incr near
+      puts [format "eco: %s at %.3f ns" $name $slew]
+    }
+  }
+  puts "eco: $count slew misses, $near SRAM pins near their limit"
+  return $rows
+}
+
+# slew: the driver of every pin in the table takes its next size
+set drivers {}
+foreach pin_name [slew_rows $build/eco_slew.rpt] {
+  set net [get_nets -of_objects [find_pin $pin_name]]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {[lsearch -exact $drivers $name] < 0} {
+      lappend drivers $name
+    }
   }
 }
-if {![info exists saved]} {
-  save_stage eco
+foreach name $drivers {
+  if {[string match spare_* $name]} {
+    error "eco: the slew driver $name is a spare"
+  }
+  set inst [get_cells $name]
+  set master [get_property $inst ref_name]
+  set next [next_size $master]
+  if {$next eq ""} {
+    puts "eco: $name is the largest $master already"
+    continue
+  }
+  replace_cell $inst [lindex [get_lib_cells */$next] 0]
+  puts "eco: $name $master to $next for slew"
+  incr resized
 }
+puts "eco: $resized cells sized for capacitance and slew"
 
-# reports on the last extraction
-report_read_nets $build/eco_read_nets.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.rpt
-report_checks -path_delay max -path_group clk -group_path_count 20 -endpoint_path_count 1 -format end > $build/eco_endpoints.rpt
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 -format full_clock_expanded > $build/eco_timing.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $build/eco_hold.rpt
-report_design_area
+# Setup by sizing and pin swaps only: rebuffering reads the nets' trees from
+# the global route, which a full route leaves incomplete on some nets
+# (RSZ-0074 on route-9's fix stage). The pass-through flops keep their size.
+hold_round_path
+set pass_through [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbpq_*" u_tx_stage.*]
+set_dont_touch $pass_through
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+unset_dont_touch $pass_through
+
+# Hold in func mode, then with the register port crossings of shift mode.
+# Hold repair buffers the scan inputs of spare flops too, which are then free
+# for it; a spare that it resizes gets its own master back.
+unset_dont_touch $spares
+unset_dont_touch $spare_nets
+repair_timing -hold -hold_margin $hold_margin
+shift_hold {repair_timing -hold -hold_margin $::hold_margin}
+set_dont_touch $spares
+set_dont_touch $spare_nets
+set restored 0
+foreach spare $spares {
+  set inst [sta::sta_to_db_inst $spare]
+  set master [dict get $masters [$inst getName]]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "eco: $restored spares restored"
+release_round_path
+lassign [hold_cells] count area
+puts [format "eco: %d hold cells inserted (%.0f um2)" [expr {$count - $hold_count}] [expr {$area - $hold_area}]]
+
+legalize_changes eco $masters {300 150}
+
+# wires of the nets whose pins changed or moved, and of any wire that the
+# router cannot read back (DRT-1010)
+set after [net_signatures]
+set rerouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name] || ![orthogonal $wire]} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+puts "eco: $rerouted nets routed again"
+set markers [route_detailed eco_drc]
+set markers [antenna_passes eco $markers]
+finish_placement eco
+save_stage eco
+
+extract_corners eco_1
+figures eco after
+hold_endpoint_groups eco after $hold_margin
+set stream [open $build/eco_figures.txt a]
+puts $stream "eco: $resized cells sized, $rerouted nets routed again, $markers route markers"
+close $stream
+stage_reports eco

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage touch
+open_stage eco
 
 # views for the stream merge and the hand-off
 write_def $build/final.def
