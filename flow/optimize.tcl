@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set post_route_input route
+set post_route_parasitics {extract optimize_0}
 source $root/flow/post_route.tcl
 
 file delete $build/optimize_figures.txt
-extract_corners optimize_0
 figures optimize before
 
 # Every signal net is routed again at the end of this stage, and that route

@@ -14,6 +14,44 @@ foreach {corner cells memories} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p
 }
 read_db $build/$post_route_input.odb
 
+# Extraction as sign-off runs it: its rules, its cut resistances, one raw SPEF
+# whose capacitance unit is scaled to 1.12 pF at the slow corner and 0.88 pF
+# at the fast one. The database keeps its own cut resistances.
+define_process_corner -ext_model_index 0 X
+proc extract_corners {name} {
+  global build
+  set tech [ord::get_db_tech]
+  set kept {}
+  foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+    set cut [$tech findLayer $layer]
+    lappend kept $cut [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach {cut ohms} $kept {
+    $cut setResistance $ohms
+  }
+  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $build/$name.spef > $build/${name}_$corner.spef
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+  file delete $build/$name.spef
+}
+
+# Parasitics come before the constraints. The port budgets count from the
+# register that at_mean_arrival picks when the constraints are read, and picked
+# on unextracted arrivals it read route-9's input hold 43 ps (fast) to 99 ps
+# (slow) above sign-off's; picked on the extraction it read within 1.1 ps.
+lassign $post_route_parasitics action name
+if {$action eq "extract"} {
+  extract_corners $name
+} else {
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+}
+
 # sign-off's constraints, scan held off
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
@@ -48,31 +86,6 @@ foreach pin [get_pins -of_objects $spares -filter "direction != internal"] {
 set_dont_touch $spares
 set_dont_touch $spare_nets
 puts "post-route: [llength $spares] spares and [llength $spare_nets] of their nets dont_touch"
-
-# Extraction as sign-off runs it: its rules, its cut resistances, one raw SPEF
-# whose capacitance unit is scaled to 1.12 pF at the slow corner and 0.88 pF
-# at the fast one. The database keeps its own cut resistances.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {name} {
-  global build
-  set tech [ord::get_db_tech]
-  set kept {}
-  foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-    set cut [$tech findLayer $layer]
-    lappend kept $cut [$cut getResistance]
-    $cut setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach {cut ohms} $kept {
-    $cut setResistance $ohms
-  }
-  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
-    exec sed -e "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $build/$name.spef > $build/${name}_$corner.spef
-    read_spef -corner $corner $build/${name}_$corner.spef
-  }
-  file delete $build/$name.spef
-}
 
 # Shift mode times the register port crossings for hold, since both clocks
 # then carry the one tester clock in phase. The func session gets those checks
