@@ -465,46 +465,44 @@ proc figures {stage name} {
   return [list $setup [tcl::mathfunc::min {*}$holds {*}$shifts] [expr {$slews + $caps}] $antennas]
 }
 
-# Hold endpoints under a margin at any corner, in either mode, by group: SRAM
-# inputs, scan data inputs and scan ports, port registers (from an input port
-# or to an output port), the register port crossings (timed for hold in shift
-# mode only) and the other register to register paths. Each endpoint counts
-# once, in the group of its worst path.
+# Hold endpoints under a margin at one corner, each with its slack and group:
+# SRAM inputs, scan data inputs and scan ports, port registers (from an input
+# port or to an output port), the register port crossings (timed for hold in
+# shift mode only) and the other register to register paths. The paths are read
+# at once, since a later change of the exceptions frees them.
+proc hold_paths {corner margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set end_name [get_full_name $end]
+    set start [get_property $path startpoint]
+    if {[$end is_top_level_port]} {
+      set group [expr {[string match scan_out* $end_name] ? "scan" : "port"}]
+    } elseif {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $end] ref_name]]} {
+      set group sram
+    } elseif {[get_property $end lib_pin_name] in {SCD SCE}} {
+      set group scan
+    } elseif {[$start is_top_level_port]} {
+      set group [expr {[string match scan_* [get_full_name $start]] ? "scan" : "port"}]
+    } elseif {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
+      set group crossing
+    } else {
+      set group register
+    }
+    lappend found [list $end_name [get_property $path slack] $group]
+  }
+  return $found
+}
+
+# Each endpoint counts once, at its worst corner and mode.
 proc hold_endpoint_groups {stage name margin} {
   global build
   set worst [dict create]
-  foreach mode {func shift} {
-    foreach corner {slow typ fast} {
-      set script [list find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
-      if {$mode eq "shift"} {
-        set paths [shift_hold $script]
-      } else {
-        set paths [eval $script]
-      }
-      foreach path $paths {
-        set end [get_property $path endpoint]
-        set end_name [get_full_name $end]
-        set slack [get_property $path slack]
-        if {[dict exists $worst $end_name] && [lindex [dict get $worst $end_name] 0] <= $slack} {
-          continue
-        }
-        set start [get_property $path startpoint]
-        set start_clock [get_property $path startpoint_clock]
-        set end_clock [get_property $path endpoint_clock]
-        if {[$end is_top_level_port]} {
-          set group [expr {[string match scan_out* $end_name] ? "scan" : "port"}]
-        } elseif {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $end] ref_name]]} {
-          set group sram
-        } elseif {[get_property $end lib_pin_name] in {SCD SCE}} {
-          set group scan
-        } elseif {[$start is_top_level_port]} {
-          set group [expr {[string match scan_* [get_full_name $start]] ? "scan" : "port"}]
-        } elseif {$start_clock ne "" && $end_clock ne "" && [get_name $start_clock] ne [get_name $end_clock]} {
-          set group crossing
-        } else {
-          set group register
-        }
-        dict set worst $end_name [list $slack $group]
+  foreach corner {slow typ fast} {
+    foreach entry [concat [hold_paths $corner $margin] [shift_hold [list hold_paths $corner $margin]]] {
+      lassign $entry end slack group
+      if {![dict exists $worst $end] || [lindex [dict get $worst $end] 0] > $slack} {
+        dict set worst $end [list $slack $group]
       }
     }
   }
