@@ -26,8 +26,11 @@ lassign [hold_cells] hold_count hold_area
 remove_fill
 global_route -start_incremental
 
-# capacitance past nine tenths of the limit
-set resized [upsize_for_load eco $build/eco_capacitance.rpt 0.27]
+# Capacitance past nine tenths of the limit, and port buffers and corridor
+# repeaters past two thirds. A port buffer that is sized here is routed again
+# beside the other bus nets, which took the load of an unchanged neighbour from
+# 0.227 to 0.304 pF on the first run of this stage (input21226).
+set resized [upsize_for_load eco $build/eco_capacitance.rpt 0.27 0.2]
 
 # The next drive strength of a cell's own kind in the kit, or nothing.
 proc next_size {master} {
@@ -47,32 +50,31 @@ proc next_size {master} {
   return ${kind}_[lindex [lsort -integer $sizes] 0]
 }
 
-# Slew misses, read from the timer's table strictly, and SRAM input pins within
-# 3% of their limit: the kit's SRAM Liberty allows 0.5952 ns at the slow
-# corner. With a tenth in hand route-9's touch stage sized 28 register flops in
-# the full rows at the SRAM pins, and 9 of them found no site (DPL-0036).
+# Slew misses with their limits, read from the timer's table strictly, and SRAM
+# input pins within 3% of their limit: the kit's SRAM Liberty allows 0.5952 ns
+# at the slow corner. With a tenth in hand route-9's touch stage sized 28
+# register flops in the full rows at the SRAM pins, and 9 of them found no site
+# (DPL-0036).
 proc slew_rows {report} {
   report_check_types -max_slew -violators > $report
   set count [sta::max_slew_violation_count]
-  set rows {}
+  set rows [dict create]
   foreach line [split [read_file $report] \n] {
     if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line match pin limit slew slack]} {
-      if {[lsearch -exact $rows $pin] < 0} {
-        lappend rows $pin
-      }
+      dict set rows $pin $limit
     } elseif {![regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} {
       error "slew report: unread line '$line' in $report"
     }
   }
-  if {[llength $rows] != $count} {
-    error "slew report: [llength $rows] pins read from $report, the timer counts $count"
+  if {[dict size $rows] != $count} {
+    error "slew report: [dict size $rows] pins read from $report, the timer counts $count"
   }
   set near 0
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
     set slew [get_property $pin slew_max]
     set name [get_full_name $pin]
-    if {$slew > 0.97 * 0.5952 && [lsearch -exact $rows $name] < 0} {
-      lappend rows $name
+    if {$slew > 0.97 * 0.5952 && ![dict exists $rows $name]} {
+      dict set rows $name 0.5952
       incr near
       puts [format "eco: %s at %.3f ns" $name $slew]
     }
@@ -81,31 +83,41 @@ proc slew_rows {report} {
   return $rows
 }
 
-# slew: the driver of every pin in the table takes its next size
-set drivers {}
-foreach pin_name [slew_rows $build/eco_slew.rpt] {
-  set net [get_nets -of_objects [find_pin $pin_name]]
+# The driver of every pin in the table takes the next size of its own cell
+# until the pin's slew is under 97% of its limit. One size was not enough for
+# the wire buffers that the optimization's repair_design left 880 um from the
+# coefficient SRAM's pins (A_DIN[10] at 1.71 ns, 0.88 ns as sg13g2_buf_2).
+set targets [dict create]
+dict for {pin_name limit} [slew_rows $build/eco_slew.rpt] {
+  set pin [find_pin $pin_name]
+  set net [get_nets -of_objects $pin]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set name [get_full_name [get_cells -of_objects $driver]]
-    if {[lsearch -exact $drivers $name] < 0} {
-      lappend drivers $name
-    }
+    dict lappend targets [get_full_name [get_cells -of_objects $driver]] [list $pin $limit]
   }
 }
-foreach name $drivers {
+dict for {name pins} $targets {
   if {[string match spare_* $name]} {
     error "eco: the slew driver $name is a spare"
   }
   set inst [get_cells $name]
-  set master [get_property $inst ref_name]
-  set next [next_size $master]
-  if {$next eq ""} {
-    puts "eco: $name is the largest $master already"
-    continue
+  set original [get_property $inst ref_name]
+  while {1} {
+    set worst 0.0
+    foreach entry $pins {
+      lassign $entry pin limit
+      set worst [expr {max($worst, [get_property $pin slew_max] / $limit)}]
+    }
+    set master [get_property $inst ref_name]
+    set next [next_size $master]
+    if {$worst < 0.97 || $next eq ""} {
+      break
+    }
+    replace_cell $inst [lindex [get_lib_cells */$next] 0]
   }
-  replace_cell $inst [lindex [get_lib_cells */$next] 0]
-  puts "eco: $name $master to $next for slew"
-  incr resized
+  if {$master ne $original} {
+    incr resized
+  }
+  puts [format "eco: %s %s to %s for slew, %.0f%% of the limit" $name $original $master [expr {100 * $worst}]]
 }
 puts "eco: $resized cells sized for capacitance and slew"
 

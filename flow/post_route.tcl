@@ -220,7 +220,7 @@ proc upsize_for_load {stage report per_drive {corridor_per_drive {}}} {
   }
   set corridor_box [[corridor_blockage] getBBox]
   set resized 0
-  dict for {pin_name load} [capacitance_rows $report $per_drive] {
+  dict for {pin_name load} [capacitance_rows $report [expr {min($per_drive, $corridor_per_drive)}]] {
     if {[llength [get_ports -quiet $pin_name]] == 1} {
       puts "$stage: port $pin_name left to the clock tree"
       continue
