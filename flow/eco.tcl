@@ -170,8 +170,13 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 && [dict exists $before [$net getName]]} {
+    incr rerouted
+  }
+}
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-puts "eco: $rerouted nets routed again"
+puts "eco: $rerouted nets routed again, the new nets besides"
 set markers [route_detailed eco_drc]
 set markers [antenna_passes eco $markers]
 finish_placement eco

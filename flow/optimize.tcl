@@ -38,7 +38,7 @@ release_round_path
 
 # Hold is not repaired here. The full route below moves clock wires as well as
 # data wires, and on route-3 fast hold went from +0.05 ns at repair to
-# -0.178 ns once routed (runs/eco-1.rst). The ECO stage repairs it on this
+# -0.178 ns once routed (run record eco-1). The ECO stage repairs it on this
 # stage's extraction and routes only the nets it changes.
 legalize_changes optimize $masters {300 150}
 
@@ -47,7 +47,7 @@ legalize_changes optimize $masters {300 150}
 # them first made every net a changed one, GRT-0232 on route-9).
 # Every signal net is routed again: an incremental route rips up stubs at the
 # SRAM pins and ports that the router cannot read back (DRT-1010,
-# runs/eco-1.rst), once the session has extracted.
+# run record eco-1), once the session has extracted.
 global_route -end_incremental -congestion_report_file $build/optimize_congestion.rpt
 set rerouted 0
 foreach net [$block getNets] {
