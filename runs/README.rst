@@ -296,8 +296,53 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 0
      - router clean, DRC and LVS clean, no antenna net, no slew or capacitance pin; SIGNOFF PASS for the base
      - 1,000,288 um² of standard cells
+   * - groute-1
+     - 5654759, on route-9's cts.odb
+     - global route, repair on the merged estimate
+     - +0.260 merged estimate, -0.354 plain (``make groute-estimate``)
+     - 0
+     - -0.001 (merged estimate)
+     - 0
+     - not run
+     - 26 repair cells (484 um²) made by the stage, against 349 (3,213 um²)
+   * - tree-1
+     - 738e262, on route-9's place.odb
+     - clock tree and repair, placement estimates
+     - +0.041
+     - 0
+     - +0.030
+     - not run
+     - not run
+     - 42,070 um² of clock-tree cells, against 51,638; no dummy loads
+   * - eco-2
+     - fd87d84 to 00fcd8b, on route-9's route.odb
+     - optimization and ECO stages, sign-off timing only
+     - +0.428 at sign-off (``--only timing``)
+     - 0
+     - +0.193 slow, +0.030 fast, both modes
+     - 0
+     - router clean; DRC and LVS not run on it
+     - 903,872 um² of standard cells; 24 hold cells (392 um²), against 5,885 (96,100 um²)
+   * - power-1
+     - df50fc2
+     - RTL and synthesis only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 594,963 um² synthesized (+893 um²); six bank clock gates, 4.8 mW saved (estimate from route-9's instance powers)
+   * - route-10
+     - d639a9b (optimization stage at 753770c)
+     - floorplan to GDS without the bank gates, whole sign-off of the base
+     - +0.351 at sign-off
+     - 0
+     - +0.137 slow, +0.017 fast, both modes
+     - 0
+     - router, DRC and LVS clean, no antenna net; 2 slew pins; SIGNOFF FAIL (electrical, power goal, record)
+     - 901,379 um² of standard cells; 30 hold cells (490 um²)
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``route-2.rst`` (channels,
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``groute-1.rst`` (global-route repair on the merged estimate), ``tree-1.rst`` (clock-tree sizing, branch buffers and dummy loads), ``eco-2.rst`` (one optimization stage and one ECO stage, hold after the last full route), ``power-1.rst`` (clock gating of the measurement banks), ``route-10.rst`` (release 1.1's flow without the bank gates, from the floorplan to the base's sign-off), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the

@@ -8,6 +8,49 @@ Routed layout of run route-9 (`make route-picture`): delay lines in the south-we
 
 ## State
 
+**Release 1.0 is signed off; release 1.1 is in progress and not signed off.**
+
+Release 1.0 is commit 4588edd: SIGNOFF PASS for `iqc_engine` and `iqc_engine_respin` on route-9, both also with `--release`. To rebuild it, check out 4588edd in a fresh clone and run `FLOW_THREADS=14 make signoff` (3 h 56 min from an empty build folder). Since the lock gained release 1.1's goals after it, that rebuild now fails only the lock check.
+
+### Release 1.1
+
+Release 1.1 recovers area and power on the base and closes release 1.0's weaknesses at their causes. The flow now has these changes, each with its run record in `runs/`:
+
+- data transitions held to 1.263 ns in both modes' constraints (the specification's electrical limits), and a repeater on each long scan net of a spare flop;
+- a clock tree without dummy loads, with branch buffers moved to their leaves and four-times leaves where insertion allows (`tree-1.rst`);
+- global-route repair on the merged estimate, which `make correlation` now holds to the C1 goal (`groute-1.rst`);
+- one optimization stage (`make optimize`) that ends with the one full post-route route, and one ECO stage (`make eco`) that repairs hold, setup, slew and capacitance on its extraction and routes only the changed nets, with hold repaired after the last full route at 0.02 ns (`eco-2.rst`). The fix and touch stages are gone;
+- clock gating of the measurement banks' 1,108 free-running registers behind six gates (`power-1.rst`, design review P1), for power.
+
+Route-10 ran the flow of commit d639a9b (everything above but the bank gates) from the floorplan at `FLOW_THREADS=8`, with the whole sign-off of the base (`runs/route-10.rst`):
+
+| figure | goal | route-9 (release 1.0) | route-10 |
+|---|---|---|---|
+| setup, slow / typical / fast | at least +0.2 ns slow | +0.344 / +1.762 / +2.429 ns | +0.351 / +2.276 / +2.757 ns |
+| hold, slow / typical / fast, both modes | met | +0.404 / +0.209 / +0.098 ns | +0.137 / +0.072 / +0.017 ns |
+| cell area | at most 910,000 um² | 1,000,288 um² | **901,379 um², met** |
+| hold cells | | 5,885 (96,100 um²) | 30 (490 um²) |
+| power, typical, workload | at most 78 mW | 86.4 mW | **82.4 mW, open** |
+| clock / sequential / combinational / macro power | | 22.5 / 26.2 / 14.3 / 23.5 mW | 19.7 / 27.5 / 11.8 / 23.5 mW |
+| slew | Liberty limits and 1.263 ns on data | met (Liberty only) | **2 pins over**: coefficient SRAM `A_ADDR[1]` 0.824 ns (limit 0.595), `write_data[90]_reg/D` 1.265 ns |
+| clock insertion on extraction | at most 2.5 ns slow | 2.524 ns, 13 registers over | **2.569 ns, 12 registers over** |
+| C1, stage's estimate against sign-off | within about 0.2 ns | -0.586 ns | -0.155 ns, met |
+| port skew, clock-pin slew | 0.25 ns, 150 ps | 0.224 ns, 66.5 ps | 0.210 ns, 65.6 ps |
+| DRC, LVS, antenna, routing | clean | clean | clean |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL: electrical (the slew pins), goals (power), record (runs/signoff.csv holds route-9's figures) |
+| post-route stages' wall time | | 8,073 s at 14 threads | 2,881 s at 8 threads |
+
+Open in release 1.1, in `signoff/pending` or listed here:
+
+- **Power** (`iqc_engine*:goals:power_mw`): 82.4 mW on route-10. The bank gates, estimated at 4.8 mW from route-9's instance powers, were not in route-10. The four-times leaves cost 1.3 mW in the registers' clock pins.
+- **Slew at the coefficient SRAM** (`iqc_engine*:electrical:slew/*`): its address is combinational logic 800 um from the macro, and the last `sg13g2_buf_2` repeater stands 811 um from the pin; repair must limit wire length there.
+- **Clock insertion on extraction** (`final-clock-report/insertion`): delay line 1's read registers, behind four-times leaves, at 2.569 ns.
+- **Corridor** (`final-floorplan-check/corridor`): the global-route stage's antenna diodes pushed one gate across the corridor's edge on route-10. The stage now clears the corridor again after them (commit 980a6c6), which no run has shown yet.
+- The spare rows of release 1.0 below.
+- No `make signoff` from a fresh clone has been run on release 1.1's flow, and the respin has not been signed off on the new base.
+
+### Release 1.0
+
 **The base revision is signed off: SIGNOFF PASS for `iqc_engine` on route-9** (`signoff run signoff/iqc_engine.toml -j 8`, 30 checks passed, frozen, rebuilt, levels and faults not applicable). Route-9 ran in route-8's build folder with `FLOW_THREADS=14`: the stages through the post-route round kept their databases, since the content of their inputs had not changed, and the fix stage, the new touch stage, the final database, GDS and hand-off views ran on the flow of commit 30e9393 (the fix stage's comments were corrected in that commit after its run, with its code unchanged). The metal respin of both late changes is signed off too: **SIGNOFF PASS for `iqc_engine_respin`** (31 checks passed, frozen and the zero-change goals among them). Both configurations then passed `signoff run --release` (the release bars, nothing open): **release 1.0 is commit 4588edd**. `FLOW_THREADS=14 make signoff` in a fresh clone, at commit 4588edd, gave SIGNOFF PASS for both revisions with every figure of the table above, and its own checks passed, the spare checks with their listed misses. Its stages through the fix and touch stages had been built in the same clone, from an empty build folder, by `make eco` at 56a00d8 and `make touch` at 30e9393, whose inputs are those of 4588edd, so `make signoff` kept them and ran the rest in 52 minutes 50 seconds. Its netlist and DEF are byte for byte those of route-9's build, and `strmcmp` finds no difference between the two GDS files. The same clone ran `FLOW_THREADS=14 make signoff` again at commit b029cee, which adds `make correlation` and `make final-clock-report` to it. It kept every stage and gave SIGNOFF PASS for both revisions in 38 minutes 46 seconds, with setup +0.344 ns and hold +0.098 ns. Both new checks ended OPEN, on their listed misses only. Records are in `runs/`, this run's in `runs/route-9.rst`.
 
 | target | specification | measured | run |
@@ -35,13 +78,13 @@ Routed layout of run route-9 (`make route-picture`): delay lines in the south-we
 | mutants | 85% of 30, 70% of 20 control | 86.7% and 85% | sign-off of route-9 |
 | metal respin | no cell added, moved or resized; base layers unchanged; carry-in at least 1 ns | 28 spare cells connected (27 in 5 clusters for the flags, one tie-high for the rounding), 63 nets rerouted, none added, moved or resized; base-layer XOR clean and failing on a moved cell as it must; equivalence passes; carry-in +1.775 ns slow, +5.549 ns fast without case analysis; the flags' read paths +0.340 ns | respin of route-9 |
 
-Open, in `signoff/pending` or listed here:
+Open in release 1.0, in `signoff/pending` or listed here:
 
 - **Spares:** the centre bands of the two-port macros, 131.2 um against 100 um (C9). After the respin, the two status clusters keep no spare flop.
 - **Clock insertion delay on extraction** (`final-clock-report/insertion`): `flow/clock_report.tcl` on route-9's final database with sign-off's slow extraction finds 13 read registers of delay lines 2 and 3 (and a spare cluster's flops) at up to 2.524 ns, against the specification's 2.5 ns. Placement estimates had read 2.441 ns on the tree's database. Their branch buffer stands at the core's west edge, about 300 um from the leaf buffers it drives. Setup and hold pass at sign-off. Mending it moves the clock tree, so it waits for the next run from the tree stage.
-- **C1, estimates against sign-off** (`correlation/global-route-estimate` in `signoff/pending`): on route-9's final database (`make correlation` at 295dd82, `runs/correlation-2.rst`) the global-route estimate reads -0.242 ns against sign-off's +0.344 ns, 0.586 ns pessimistic against the goal of about 0.2 ns: its gcell-sized guides read nets of a few microns at twice their wire, and route-9's worst paths are arithmetic chains of such nets. A merged estimate, short nets (under 5 fF) from Steiner trees and the rest from the guides, reads +0.378 ns (+0.034 ns, median offset +0.016 ns over 1,147 endpoints) and is what `make groute-estimate` reports for judging at global route; the global-route stage still repairs on the plain estimate, which costs area, not slack. The merged estimate's threshold was set on route-9 alone.
-- **Weak drivers on long nets:** the worst path at sign-off still runs through an `sg13g2_o21ai_1` at 2.19 ns of slew on 146 fF; the fix stage's full route can double the load of a long net, and the touch stage mends only what is left over a limit (`runs/route-9.rst`).
-- The fix stage and the round size buffers by two procedures with different margins, and the touch stage repeats two pieces of the other post-route stages (`runs/route-9.rst`, open in the flow).
+- **C1, estimates against sign-off:** the global-route estimate read 0.586 ns pessimistic on route-9 (`runs/correlation-2.rst`). Release 1.1's global-route stage repairs on the merged estimate, which read -0.155 ns from sign-off on route-10, and the pending row is gone.
+- **Weak drivers on long nets:** route-9's worst path ran through an `sg13g2_o21ai_1` at 2.19 ns of slew. Release 1.1 holds data nets to 1.263 ns; route-10 leaves the two pins above.
+- **Duplicated post-route procedures:** release 1.1 replaces the round, the fix and the touch stages by the optimization and ECO stages, with each procedure written once in `flow/post_route.tcl`.
 
 Closed in route-9, each at its cause (`runs/route-9.rst`):
 
@@ -52,7 +95,7 @@ Closed in route-8 and held in route-9: clock-pin slew (C3), antenna (C7), corrid
 
 ## RTL freeze
 
-The RTL is frozen at commit 5494810, the last commit to change `rtl/`. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 5494810 for release 1.0. Release 1.1 changes `rtl/` once, for the clock gating of the measurement banks, with route-9's sign-off power as its reason (`runs/power-1.rst`, design review P1). A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Test command
 
@@ -68,10 +111,10 @@ The RTL is frozen at commit 5494810, the last commit to change `rtl/`. A later c
 - `scripts/scan_shift_sim.py`, which shifts a pattern through all eight chains of the placed netlist in Icarus;
 - a check that `signoff/iqc_engine.power.toml` matches its generator, `scripts/feed_points.py`.
 
-`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route repair (`make eco`, one round unless `ECO_ROUNDS` asks for more), the fix stage (`make fix`), the touch stage (`make touch`, sizing alone for the last electrical misses, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation), the whole `signoff run` of the base, and `make correlation`, which times the final database on sign-off's SPEF and on the flow's estimates (closure item C1, `scripts/correlation.py` through `scripts/listed.py`). It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets, on placement estimates (`scripts/clock_reports.sh`). `make final-clock-report`, part of `make signoff`, does the same on the final database with sign-off's extraction at each corner. `make groute-estimate` reports the global-route stage's database on the flow's estimate and on the merged one (`runs/correlation-2.rst`). `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The post-route stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
+`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route optimization (`make optimize`: repair on extracted parasitics, then every signal net routed again), the ECO stage (`make eco`: hold, setup, slew and capacitance on the optimization's extraction, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation), the whole `signoff run` of the base, and `make correlation`, which times the final database on sign-off's SPEF and on the flow's estimates (closure item C1, `scripts/correlation.py` through `scripts/listed.py`). It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets, on placement estimates (`scripts/clock_reports.sh`). `make final-clock-report`, part of `make signoff`, does the same on the final database with sign-off's extraction at each corner. `make groute-estimate` reports the global-route stage's database on the flow's estimate and on the merged one (`runs/correlation-2.rst`). `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`; route-10 ran at 8. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The optimization and ECO stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
 
 ## Tools
 
-- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. The last whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. `make signoff` in a fresh clone gave the same verdicts and figures (`runs/route-9.rst`).
+- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. Release 1.0's whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. Route-10's base sign-off, on release 1.1's flow, is SIGNOFF FAIL (`runs/route-10.rst`). `make signoff` in a fresh clone gave the same verdicts and figures (`runs/route-9.rst`).
 - Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog 13, as installed; KLayout for the stream and the pictures; the IHP SG13G2 kit in `$PDK_ROOT`.
 - Python 3 with NumPy and pytest.
