@@ -3,6 +3,7 @@ module measure_banks
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [4:0]                  meas_shift,
 
   input  logic                        slot_begin,
@@ -38,6 +39,15 @@ module measure_banks
 );
 
   localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
+
+  logic                   result_enable;
+  logic                   result_clk;
+  logic [3:0]             bank_enable;
+  logic [3:0]             bank_clk;
+  logic                   return_enable;
+  logic                   return_clk;
+  logic [7:0]             bank_request;
+  logic [7:0]             read_data_ready;
 
   logic [1:0]             run_chain;
   logic [1:0]             run_gain;
@@ -120,8 +130,23 @@ module measure_banks
     return rounded[36] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  // A gated register skips an edge only where its next value equals its value or
+  // where it is not read before its next load. Each gate is also open during core
+  // reset, as the sequencer's is, so that a reset already low at time zero still
+  // reaches the registers in simulation.
+
+  // result pipeline and slot tags
+  assign result_enable = slot_begin || (|lane_finishing) || pick_any || bin_valid || shift_valid || write_valid || !rst_n;
+
+  clock_gate result_gate (
+    .clk(clk),
+    .enable(result_enable),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
   // slot tags, kept until the slot's lanes have finished
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (slot_begin) begin
       run_chain <= slot_chain;
       run_gain <= slot_gain;
@@ -159,7 +184,7 @@ module measure_banks
   assign mirror_i = 37'($signed(pick_sums[0])) - 37'($signed(pick_sums[1]));
   assign mirror_q = 37'($signed(pick_sums[3])) + 37'($signed(pick_sums[2]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_valid <= 1'b0;
       shift_valid <= 1'b0;
@@ -171,7 +196,7 @@ module measure_banks
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     bin_last <= (lane_result_valid & ~lane_result_taken) == '0;
     bin_chain <= done_chain;
     bin_address <= {done_gain, done_f0 + 6'(pick)};
@@ -182,7 +207,7 @@ module measure_banks
   end
 
   // rounding and saturation
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     shift_last <= bin_last;
     shift_chain <= bin_chain;
     shift_address <= bin_address;
@@ -192,7 +217,7 @@ module measure_banks
     shift_mirror_q <= shift_bin(bin_mirror_q, meas_shift);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     write_last <= shift_last;
     write_chain <= shift_chain;
     write_address <= shift_address;
@@ -206,6 +231,27 @@ module measure_banks
   assign fb_gnt = fb_req && !(write_valid && write_chain == fb_bank[2:1]);
   assign rb_gnt = rb_req && !(write_valid && write_chain == rb_bank[2:1]) && !(fb_gnt && fb_bank == rb_bank);
 
+  // One gate serves the two banks of a chain. Its enable is taken from the
+  // requests rather than the grants to keep the arbiter out of the enable path.
+  // A request is refused only while another access holds the same chain, so the
+  // gate opens in the same cycles as it would on the grants. A read's data stands
+  // at the macro outputs in the cycle marked by read_data_ready.
+  for (genvar b = 0; b < 8; b++) begin : request
+    assign bank_request[b] = (write_valid && write_chain == 2'(b / 2)) || (fb_req && fb_bank == 3'(b)) || (rb_req && rb_bank == 3'(b));
+    assign read_data_ready[b] = (fit_valid_2 && fit_bank_2 == 3'(b)) || (reg_valid_2 && reg_bank_2 == 3'(b));
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : chain
+    assign bank_enable[c] = (|bank_request[2 * c +: 2]) || (|macro_men[2 * c +: 2]) || (|read_data_ready[2 * c +: 2]) || !rst_n;
+
+    clock_gate bank_gate (
+      .clk(clk),
+      .enable(bank_enable[c]),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk[c])
+    );
+  end
+
   for (genvar b = 0; b < 8; b++) begin : bank
     assign lane_hit[b] = write_valid && write_chain == 2'(b / 2);
     assign fit_hit[b] = fb_gnt && fb_bank == 3'(b);
@@ -213,7 +259,7 @@ module measure_banks
 
     // Every macro input is registered at the macro's pins, because its setup
     // time at the slow corner takes half the period.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bank_clk[b / 2] or negedge rst_n) begin
       if (!rst_n) begin
         macro_men[b] <= 1'b0;
         macro_wen[b] <= 1'b0;
@@ -225,7 +271,7 @@ module measure_banks
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk[b / 2]) begin
       macro_addr[b] <= lane_hit[b] ? write_address : (fit_hit[b] ? fb_addr : rb_addr);
       macro_din[b] <= lane_hit[b] ? ((b % 2) == 1 ? mirror_word : tone_word) : rb_wdata;
     end
@@ -241,13 +287,23 @@ module measure_banks
     );
 
     // output register at the macro pins, nothing in front of it
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk[b / 2]) begin
       bank_data[b] <= macro_dout[b];
     end
   end
 
   // read returns
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign return_enable = fb_gnt || (rb_gnt && !rb_write) || fit_valid_1 || fit_valid_2 || fit_valid_3 || fit_valid_4
+    || reg_valid_1 || reg_valid_2 || reg_valid_3 || reg_valid_4 || !rst_n;
+
+  clock_gate return_gate (
+    .clk(clk),
+    .enable(return_enable),
+    .test_enable(scan_en),
+    .gated_clk(return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_valid_1 <= 1'b0;
       fit_valid_2 <= 1'b0;
@@ -269,7 +325,7 @@ module measure_banks
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge return_clk) begin
     fit_bank_1 <= fb_bank;
     fit_bank_2 <= fit_bank_1;
     reg_bank_1 <= rb_bank;
@@ -280,7 +336,7 @@ module measure_banks
 
   // the bank select is registered apart from the data, so the mux spans the
   // banks in a cycle of its own
-  always_ff @(posedge clk) begin
+  always_ff @(posedge return_clk) begin
     fb_rdata <= bank_data[fit_bank_3];
     rb_rdata <= bank_data[reg_bank_3];
   end

@@ -158,6 +158,7 @@ module measure_path
   measure_banks measure_banks (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .meas_shift(meas_shift),
     .slot_begin(start_2),
     .slot_chain(chain_2),
