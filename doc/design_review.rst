@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Findings R1 to R9
-come from the first review and S1 to S5 from a second review of the plan as fixed. Every finding was shown with a
-failing case, and every fix is in the specification or the interface specification. Bench runs are named by their
+come from the first review and S1 to S5 from a second review of the plan as fixed. P1 holds the failing cases of the
+clock gating of the measurement banks, a change of the architecture made for power after release 1.0. Every finding
+was shown with a failing case, and every fix is in the specification or the interface specification. Bench runs are named by their
 run names, and model tests are the functions of ``model/test_model.py``. A run marked planned does not exist yet.
 
 .. list-table::
@@ -126,6 +127,35 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
        centre bands of the two-port macros are listed as a miss.
      - ``scripts/check_spares.py``, in CI (run place-1g and later). The centre bands (131.2 um) fail the script and
        stand in the pending list, held there by ``scripts/listed.py`` (closure item C9).
+   * - P1
+     - Route-9's sign-off power has 1,108 bank registers on the free clock (5.25 mW of the 86.4 mW, mostly
+       clock-pin power: ``macro_din`` 1.36, ``bank_data`` 1.28, ``macro_addr`` 0.32 and the result pipeline about
+       1.2 mW), while the banks are idle in most cycles. Gating them naively fails in these cases. A gate opened
+       only on the access leaves the output register shut at edge t + 3, when a read granted in cycle t stands at
+       the macro outputs, so the fit unit takes a stale word. Without the memory enables in its enable, the memory
+       enable stays high after an access and the macro repeats the write. Without the last valid bit, ``fb_rvalid`` stays
+       high and the fit unit takes one read twice. A fit read and a lane write of one chain in consecutive cycles,
+       or a register-port read refused by a lane write or a fit read, must not shut the gate that the holding
+       access needs. A read followed at once by another read of the bank changes the macro output at edge
+       t + 4, so an enable taken one stage late clocks the output register at the wrong edge. Write-through would change the output without a read. A core reset at
+       time zero reaches gated registers in simulation only on a clock edge. A scan shift needs every gated
+       register clocked.
+     - medium
+     - Six gates (result pipeline, one for each chain's bank pair, read returns) with ``scan_en`` as test enable,
+       each open in every cycle in which one of its registers would change or must take data, and during core
+       reset. The bank gates open on the requests of their chain (refused only while the same chain is held, so
+       the gate is open anyway), on either bank's memory enable, and on ``fit_valid_2`` or ``reg_valid_2`` with
+       the bank select for the output registers. Every valid bit is in its gate's enable. Each bank takes one
+       access in a cycle, read or write, so write-through cannot occur and a macro output is read only in the
+       cycle after it was taken. Capture reads and freeze do not pass through the banks. Output registers stay
+       at the pins with no logic in front, and the function at the ports is unchanged.
+     - Locked bench, all runs, on the gated RTL, the four-state check and the runs at three and five lanes (run
+       power-1). Copies without the read-data term fail six bench runs on stale words, and copies without the last
+       valid bits fail the workload, fit and links runs. Copies without the memory enables, or without the reset
+       term, pass every run, because a repeated access writes or reads the same word and the bench's reset falls
+       with an event, so those two terms are seen only in power and in gate-level simulation from random states.
+       Mutants and coverage equal those of release 1.0. Layout timing of the gate enables, the scan shift
+       simulation and sign-off power of a layout with the gates, planned.
 
 Closure items C1 to C10 of the routed design touch three findings. The read and write nets of the SRAM stacks (R5)
 detour round the macros after placement, which is where closure items C1, C4 and C6 found the setup, slew and

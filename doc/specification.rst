@@ -54,8 +54,12 @@ whatever they held. A register reset alone drops ``reg_ack`` and abandons the ha
 crossing is built so that neither reset can pair an old acknowledge with a new request. The interface specification
 gives the outcome at the ports of each reset alone.
 
-Clock gating uses the kit's gate with a test enable behind ``clock_gate``. There is one gate for every lane, one for
-the fit unit, one for the sequencer's idle state and one for the register file. The SRAMs are idled with their memory
+Clock gating uses the kit's gate with a test enable behind ``clock_gate``, and every gate takes ``scan_en`` as its
+test enable, so all gates are open while the chains shift. Each lane has two gates, ``lane_gate`` for the slot and
+``hold_gate`` for the result registers. The fit unit has three, ``u_clock_gate`` and the ring's ``u_head_gate`` and
+``u_body_gate``. The sequencer has one for its idle state and the register file one for its configuration registers.
+The measurement banks have six, one for the result pipeline, one for the two banks of each chain and one for the
+read returns (see Measurement banks). With three lanes that makes 17 gates. The SRAMs are idled with their memory
 enables. All other logic runs on the ungated core clock.
 
 Units and pipeline
@@ -136,7 +140,49 @@ Measurement banks
 
 Chain c owns tone bank 2c and mirror bank 2c + 1. A result of gain state g and frequency index f is written to word
 64g + f of both banks of the chain. Lanes that finish together are written one per cycle in lane order. On each bank
-SRAM a lane result write comes first, then a fit read, then a register-port access.
+SRAM a lane result write comes first, then a fit read, then a register-port access. A refused access waits, and
+every bank takes at most one access in a cycle, which is either a read or a write. The macro's read enable and write
+enable are therefore never high together, and its write-through never occurs.
+
+Every register of the banks is behind one of six clock gates, because in the workload the banks are idle in most
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gate
+     - Open while
+     - Registers
+   * - ``result_gate``
+     - a slot begins, a lane finishes, a lane result waits, or the bin, shift or write stage holds a result
+     - slot tags and the bin, shift and write stages (418)
+   * - ``chain[c].bank_gate`` (4)
+     - a lane write, fit request or register-port request names a bank of chain c, a memory enable of either bank
+       is high, or read data of either bank stands at the macro outputs
+     - memory enables, address and write-data registers and the output registers at the pins of banks 2c and
+       2c + 1 (150)
+   * - ``return_gate``
+     - a fit read or register-port read is granted or is on its way back (``fit_valid_1`` to ``fit_valid_4``,
+       ``reg_valid_1`` to ``reg_valid_4``)
+     - return valid bits, bank selects, ``fb_rdata`` and ``rb_rdata`` (90)
+
+Each gate is also open while the core reset is asserted, so that a gated register with a reset sees a clock edge
+in reset even where the reset has no falling edge in simulation, as at time zero. The gated design is cycle for cycle identical to one on the
+free clock at every port. A gated register skips an edge only where its next value equals its present one (the
+valid bits, memory enables and slot tags) or where it is not read before its next load (data stages, address and
+write data, output registers and read data, which are read only while their valid bit is set).
+
+The bank gates take the requests rather than the grants, to keep the arbiter out of the enable path. A fit or
+register-port request is refused only while a lane write or a fit read holds the same chain, so the request-based
+enable of a chain is true in exactly the cycles of the grant-based one. A read granted in cycle t sets the memory
+enable at edge t + 1, the macro reads at edge t + 2, and the output register takes the data at edge t + 3, for which
+``fit_valid_2`` or ``reg_valid_2`` with its bank select opens the gate. The kit's model of the macro changes its
+output only on a read, but nothing relies on that, because an output register is read only in the cycle after it
+has taken a read's data. The output registers stay at the macro pins with no logic in front of them, since gating
+the clock adds nothing on the data path.
+
+A register that is not clocked can hold an unknown value in simulation until its first load, for example the bank
+selects of the read return before the first read. Every such value is qualified by a valid bit wherever it is used.
 
 Fit unit
 ~~~~~~~~
