@@ -153,8 +153,9 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
        power-1). Copies without the read-data term fail six bench runs on stale words, and copies without the last
        valid bits fail the workload, fit and links runs. Copies without the memory enables, or without the reset
        term, pass every run, because a repeated access writes or reads the same word and the bench's reset falls
-       with an event, so those two terms are seen only in power and in gate-level simulation from random states.
-       Mutants and coverage equal those of release 1.0. Layout timing of the gate enables, the scan shift
+       with an event. The bench therefore does not show those two terms, which matter for power and for a gated
+       register that starts from a random state. The bench also passes on the synthesized netlist from three
+       random starts and from all ones. Mutants and coverage equal those of release 1.0. Layout timing of the gate enables, the scan shift
        simulation and sign-off power of a layout with the gates, planned.
 
 Closure items C1 to C10 of the routed design touch three findings. The read and write nets of the SRAM stacks (R5)

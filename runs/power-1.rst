@@ -116,6 +116,10 @@ of main.
    * - coverage
      - 99.559% of lines (1,580 of 1,587), 98.973% of branches (964 of 974)
      - 99.559% of lines (1,580 of 1,587), 98.973% of branches (964 of 974), 16 s
+   * - ``signoff run -j 2 --only size,gatesim`` on the synthesized netlist
+     - not run
+     - size PASS (39,075 cells). gatesim: all 36 runs on the synthesized netlist pass (nine runs from three
+       random starts and from all ones), and the item for the final netlist fails because no layout exists, 106 s
    * - ``make synth``: cells (13 macros included)
      - 39,040
      - 39,088 (+48)
@@ -177,7 +181,7 @@ Not run or unchecked
   enable check is earlier than the register's by the gated branch's insertion.
 - Hold at the bank inputs depends on the clock arrival at the input registers, which now sit behind a gate. The
   macros need up to 0.92 ns of hold, which the cts stage repairs on the data paths.
-- Scan insertion, the scan shift simulation through all eight chains, and ``gatesim``, ``equiv``, ``rtl``,
-  ``structure`` and ``crossings`` of sign-off were not run.
+- Scan insertion, the scan shift simulation through all eight chains, ``gatesim`` on a final netlist, and
+  ``equiv``, ``rtl``, ``structure`` and ``crossings`` of sign-off were not run.
 - The register counts and the clock-tree figures in the specification's clock-tree section (11 gates, 2,506 free
   registers, 1,108 of them in the banks) describe run tree-1 and do not yet include this change.
