@@ -4,8 +4,8 @@ power-1: clock gating of the measurement banks
 Route-9's sign-off power at the typical corner on the bench's workload is 86.4 mW, against release 1.1's goal of
 78 mW. Its instance powers put 5.25 mW in the 1,108 registers of the measurement banks, all of them on the free
 clock. Nearly all of it is internal power at the clock pins, and the switching power of their outputs is almost
-nil, because the banks are idle in most cycles. The eight bank SRAMs draw 0.1 uW each, and 1.4 uW for the two banks
-of chain 1, which the workload sweeps. The largest groups in the report:
+nil, because the banks are idle in most cycles. Six of the eight bank SRAMs draw 0.1 uW each, and the two banks of
+chain 1, which the workload sweeps, 1.4 uW each. The largest groups in the report:
 
 .. code-block:: text
 
