@@ -166,7 +166,11 @@ proc clear_corridor {} {
   if {[llength $moved] > 0} {
     set hard [odb::dbBlockage_create $block {*}$bounds]
     odb::dbBlockage_destroy $corridor
-    detailed_placement -max_displacement {100 40}
+    # The rows west of the register port are full, and a flop moved out there
+    # can find no site within 100 um (DPL-0036 on the gated banks' placement).
+    if {[catch {detailed_placement -max_displacement {100 40}}]} {
+      detailed_placement -max_displacement {300 150}
+    }
     set corridor [odb::dbBlockage_create $block {*}$bounds]
     $corridor setSoft
     odb::dbBlockage_destroy $hard
