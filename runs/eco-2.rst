@@ -140,7 +140,14 @@ constrained, exceptions and sdc (SIGNOFF PARTIAL, the other groups not run).
    * - standard cell area
      - 1,000,288 um²
      - 903,872 um² (design area less the macros' 1,026,636)
-     - not measured
+     - 903,872 um² (whole run below)
+
+A whole ``signoff run signoff/iqc_engine.toml`` of the same final.odb was also found in this build folder
+(``build/signoff/iqc_engine``), with the GDS not made again from it. Placement, routing, antenna,
+equivalence, gate-level simulation, power, IR drop and every timing group passed. DRC and LVS failed on the stale
+GDS (393,635 shapes of the database missing from it), the lock because this branch does not hold the locked limits file, and the record check
+on the cell area (903,872 against route-9's 1,000,288 um²). It read 84.4 mW (route-9 86.4 mW), of which clock
+22.4, sequential 26.0, combinational 12.5 and macros 23.5 mW.
 
 Hold
 ----
@@ -239,8 +246,8 @@ Failed or unchecked
   rerouted bus nets beside it. Sign-off's timing groups read the same three pins, and the second run above has
   none. Hold and setup were the same in both runs.
 - The optimization's setup repair stopped at +0.478 ns on ``macro_ren[3]`` of its 0.5 ns margin.
-- Not run: the whole sign-off (antenna, routing, DRC, LVS, power and the rest), GDS and hand-off views, the respin on
-  the new database, and the own checks. The flow's timer still counts antenna diodes against the fanout limit of 8
+- Not run: GDS and hand-off views from the new database, so DRC and LVS are unchecked, the respin on the new
+  database, and the own checks (floorplan, spares, scan shift). The flow's timer still counts antenna diodes against the fanout limit of 8
   (``place13325`` at 17), which sign-off does not.
 - The count of rerouted nets in the ECO stage's log (119) left out nets whose wires were already gone. The stage
   now counts them too, a change made after this run.
