@@ -82,6 +82,10 @@ report_tns -digits 3
 # a nanosecond on long read nets (groute-3), but a second repair after them
 # stopped with EST-0104 once the route was no longer incremental.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# Diode placement shifts neighbours, and on route-10 it pushed a nand3 from the
+# corridor's edge into it, so the corridor is cleared again.
+clear_corridor
 check_placement -verbose
 global_connect
 
