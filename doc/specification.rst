@@ -682,7 +682,7 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters on the west edge at 825.6 um, in the gap between the two delay-line pairs, and the sinks of its
-register tree (6,222 flip-flops, the lockup latch and 11 clock gates) span nearly the whole core, from the pin
+register tree (6,222 flip-flops, the lockup latch and 17 clock gates) span nearly the whole core, from the pin
 channels at the west edge to the pass-through register in the corridor. A ``sg13g2_buf_16`` at the pin drives the
 trunk and the SRAM branch. The trunk runs east through the gap between the delay-line pairs and north towards the
 centre of the sinks' box (747, 1,123 um), with a ``sg13g2_buf_16`` every 400 um, and its last buffer drives the
@@ -711,7 +711,7 @@ of the free registers gets buffers ahead of its gate, as long as its latest regi
 latest free one. Port budgets count from the mean arrival of all registers, and a port register more than 0.12 ns
 ahead of that mean gets a buffer of its own on its leaf net.
 
-Of the 6,222 flip-flops and the lockup latch on ``clk``, 3,717 are behind the 11 clock gates and 2,506 are on the
+Of the 6,222 flip-flops and the lockup latch on ``clk``, 4,825 are behind the 17 clock gates and 1,398 are on the
 free clock. ``reg_clk`` clocks 97 flip-flops. A gate's enable is registered logic of its unit:
 
 .. list-table::
@@ -749,6 +749,18 @@ free clock. ``reg_clk`` clocks 97 flip-flops. A gate's enable is registered logi
      - ``config_write``, or core reset
      - 55
      - on configuration writes
+   * - banks ``result_gate``
+     - a slot start, a finishing lane, or a valid bit of the result pipeline, or core reset
+     - 418
+     - 0.51% of the workload's cycles
+   * - banks ``chain[c].bank_gate`` (4)
+     - a request or memory enable of the chain's two banks, or read data at their outputs, or core reset
+     - 150 each
+     - 2.97% for chain 1, reset cycles only for the others
+   * - banks ``return_gate``
+     - a granted read or a valid bit of the read returns, or core reset
+     - 90
+     - 4.24% of the workload's cycles
 
 The free registers are clocked in every cycle. Most of them take new data in every cycle as well, because their
 inputs stream:
@@ -759,10 +771,6 @@ inputs stream:
    * - Unit
      - Registers
      - Reason for the free clock
-   * - measurement banks
-     - 1,108
-     - The result pipeline (bin, shift and write stages), the SRAM address and data registers and the 256 output
-       registers at the macro pins load in every cycle without an enable.
    * - spare clusters
      - 424
      - The respin's flags need flip-flops on the free clock.
@@ -779,8 +787,9 @@ inputs stream:
      - 268
      - status, handshake and control registers without a gate (88, 54, 75, 20, 28, 2 and 1)
 
-While a sweep runs, the three lane trees run with the free clock, so 4,192 registers are clocked in nearly
-every cycle. The fraction of time each gate is open in the bench's workload has not been measured.
+While a sweep runs, the three lane trees run with the free clock, so 3,084 registers are clocked in nearly
+every cycle. The banks' open fractions were counted in the workload run of the bench (run power-1); those of the
+other gates have not been measured.
 
 The targets follow from the period and from sign-off's limits:
 
