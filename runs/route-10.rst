@@ -68,6 +68,11 @@ the clock tree fell from 22.47 to 19.64 mW: the four-times leaves of tree-1 give
 register's internal power follows its clock slew. Hold cells fell from 1.76 to 0.01 mW and repair buffers from 6.61 to
 5.95 mW.
 
+The ECO stage entered with hold at +0.126 / +0.076 / +0.005 ns and one endpoint under its 0.02 ns margin, a scan
+input, and inserted one hold cell; the other 29 came from the earlier stages' repair on estimates. Route-9's round had
+found 6,920 endpoints under its 0.25 ns margin (37 SRAM inputs, 5,309 scan inputs, 182 port registers, 79 crossings
+and 1,313 register to register, run eco-2).
+
 Stage wall times at 8 threads: floorplan 21 s, global placement 419 s, placement 105 s, clock tree 181 s, cts 23 s,
 global route 183 s, detailed route 1,216 s, optimization 2,157 s, ECO 724 s, final, GDS and views 90 s. Route-9's
 post-route stages took 8,073 s at 14 threads, route-10's two took 2,881 s at 8.
