@@ -95,7 +95,7 @@ figures, which release 1.1 leaves by design. ``scripts/check_floorplan.py`` fail
 ``_61925_``, an ``sg13g2_nand3_1``, stands 1.9 um across the corridor's edge. Placement left it at the edge, and the
 global-route stage's antenna diodes pushed it in after the corridor had been cleared; that stage now clears the
 corridor again after its diodes (commit 980a6c6, not yet run). The final clock report fails its insertion item as
-before. The respin was built on route-10 as well; its figures are not part of this record.
+before. The metal respin was built on route-10's final database with ``make respin-checks``: 63 nets rerouted, no cell added, moved or resized, carry-in +1.853 ns at the slow corner without case analysis, equivalence and the base-layer XOR pass, and the XOR fails on a moved cell as it must. Its sign-off passes the frozen check and fails on the same slew pins, the power goal (82.4 mW) and the record.
 
 Causes left open
 ----------------
