@@ -22,32 +22,33 @@ Release 1.1 recovers area and power on the base and closes release 1.0's weaknes
 - one optimization stage (`make optimize`) that ends with the one full post-route route, and one ECO stage (`make eco`) that repairs hold, setup, slew and capacitance on its extraction and routes only the changed nets, with hold repaired after the last full route at 0.02 ns (`eco-2.rst`). The fix and touch stages are gone;
 - clock gating of the measurement banks' 1,108 free-running registers behind six gates (`power-1.rst`, design review P1), for power.
 
-Route-10 ran the flow of commit d639a9b (everything above but the bank gates) from the floorplan at `FLOW_THREADS=8`, with the whole sign-off of the base (`runs/route-10.rst`):
+Route-10 ran the flow of commit d639a9b (everything above but the bank gates) from the floorplan at `FLOW_THREADS=8`, with the whole sign-off of the base (`runs/route-10.rst`). Route-11 ran the flow of commit ed52215, with the bank gates, from synthesis at `FLOW_THREADS=6` (`runs/route-11.rst`). That flow is this commit's but for the global-route stage's corridor clearing after its antenna diodes (commit 980a6c6), which no run has shown yet. Neither run comes from a fresh clone.
 
-| figure | goal | route-9 (release 1.0) | route-10 |
-|---|---|---|---|
-| setup, slow / typical / fast | at least +0.2 ns slow | +0.344 / +1.762 / +2.429 ns | +0.351 / +2.276 / +2.757 ns |
-| hold, slow / typical / fast, both modes | met | +0.404 / +0.209 / +0.098 ns | +0.137 / +0.072 / +0.017 ns |
-| cell area | at most 910,000 um² | 1,000,288 um² | **901,379 um², met** |
-| hold cells | | 5,885 (96,100 um²) | 30 (490 um²) |
-| power, typical, workload | at most 78 mW | 86.4 mW | **82.4 mW, open** |
-| clock / sequential / combinational / macro power | | 22.5 / 26.2 / 14.3 / 23.5 mW | 19.7 / 27.5 / 11.8 / 23.5 mW |
-| slew | Liberty limits and 1.263 ns on data | met (Liberty only) | **2 pins over**: coefficient SRAM `A_ADDR[1]` 0.824 ns (limit 0.595), `write_data[90]_reg/D` 1.265 ns |
-| clock insertion on extraction | at most 2.5 ns slow | 2.524 ns, 13 registers over | **2.569 ns, 12 registers over** |
-| C1, stage's estimate against sign-off | within about 0.2 ns | -0.586 ns | -0.155 ns, met |
-| port skew, clock-pin slew | 0.25 ns, 150 ps | 0.224 ns, 66.5 ps | 0.210 ns, 65.6 ps |
-| DRC, LVS, antenna, routing | clean | clean | clean |
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL: electrical (the slew pins), goals (power), record (runs/signoff.csv holds route-9's figures) |
-| post-route stages' wall time | | 8,073 s at 14 threads | 2,881 s at 8 threads |
+| figure | goal | route-9 (release 1.0) | route-10 | route-11 |
+|---|---|---|---|---|
+| setup, slow / typical / fast | at least +0.2 ns slow | +0.344 / +1.762 / +2.429 ns | +0.351 / +2.276 / +2.757 ns | +0.303 / +2.307 / +2.769 ns |
+| hold, slow / typical / fast, both modes | met | +0.404 / +0.209 / +0.098 ns | +0.137 / +0.072 / +0.017 ns | +0.197 / +0.099 / +0.033 ns |
+| cell area | at most 910,000 um² | 1,000,288 um² | 901,379 um² | **906,514 um², met** |
+| hold cells | | 5,885 (96,100 um²) | 30 (490 um²) | 50 (816 um²) |
+| power, typical, workload | at most 78 mW | 86.4 mW | 82.4 mW | **73.1 mW, met** |
+| clock / sequential / combinational / macro power | | 22.5 / 26.2 / 14.3 / 23.5 mW | 19.7 / 27.5 / 11.8 / 23.5 mW | 15.6 / 22.3 / 11.8 / 23.5 mW |
+| slew | Liberty limits and 1.263 ns on data | met (Liberty only) | 2 pins over | met |
+| clock insertion on extraction | at most 2.5 ns slow | 2.524 ns, 13 registers over | 2.569 ns, 12 over | **2.504 ns, 16 over** |
+| C1, stage's estimate against sign-off | within about 0.2 ns | -0.586 ns | -0.155 ns | +0.040 ns, met |
+| port skew, clock-pin slew | 0.25 ns, 150 ps | 0.224 ns, 66.5 ps | 0.210 ns, 65.6 ps | 0.178 ns, 136.2 ps |
+| DRC, LVS, antenna, routing | clean | clean | clean | clean |
+| sign-off of the base | SIGNOFF PASS | PASS | FAIL: electrical, goals, record | FAIL: goals (two rows left pending though met, now removed), record |
+| post-route stages' wall time | | 8,073 s at 14 threads | 2,881 s at 8 threads | 3,271 s at 6 threads |
 
 Open in release 1.1, in `signoff/pending` or listed here:
 
-- **Power** (`iqc_engine*:goals:power_mw`): 82.4 mW on route-10. The bank gates, estimated at 4.8 mW from route-9's instance powers, were not in route-10. The four-times leaves cost 1.3 mW in the registers' clock pins.
-- **Slew at the coefficient SRAM** (`iqc_engine*:electrical:slew/*`): its address is combinational logic 800 um from the macro, and the last `sg13g2_buf_2` repeater stands 811 um from the pin; repair must limit wire length there.
-- **Clock insertion on extraction** (`final-clock-report/insertion`): delay line 1's read registers, behind four-times leaves, at 2.569 ns.
-- **Corridor** (`final-floorplan-check/corridor`): the global-route stage's antenna diodes pushed one gate across the corridor's edge on route-10. The stage now clears the corridor again after them (commit 980a6c6), which no run has shown yet.
+- **Clock insertion on extraction** (`final-clock-report/insertion`): 16 registers over 2.5 ns on route-11, the latest a bank output register at 2.504 ns behind its gate. Setup and hold pass with it.
+- **Record** (`iqc_engine*:record:*`): `runs/signoff.csv` keeps route-9's figures until the run that release 1.1 signs off is recorded (`make record`) and reproduced.
+- **Not yet run:** `make signoff` from a fresh clone on this commit, the respin on the new base (built and checked on route-10 only: frozen, carry-in +1.853 ns, equivalence and XOR pass), and `--release` for either revision. Release 1.1 is therefore not signed off.
+- **Clock-pin slew** reads 136.2 ps on route-11 against 150 ps, on the bank gates' branches, so its margin is small.
+- **Static IR drop** reads 0.12% on routes 10 and 11 against 0.57% on route-9 at the same feed points; the cause of the change has not been examined.
+- **Slew at SRAM inputs:** route-10 left the coefficient SRAM's address at 0.824 ns behind an 811 um repeater; route-11 met every limit, but the ECO stage sizes such a driver on the optimization's extraction and does not repeat the wire, so the fault can come back with another placement.
 - The spare rows of release 1.0 below.
-- No `make signoff` from a fresh clone has been run on release 1.1's flow, and the respin has not been signed off on the new base.
 
 ### Release 1.0
 
@@ -115,6 +116,6 @@ The RTL was frozen at commit 5494810 for release 1.0. Release 1.1 changes `rtl/`
 
 ## Tools
 
-- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. Release 1.0's whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. Route-10's base sign-off, on release 1.1's flow, is SIGNOFF FAIL (`runs/route-10.rst`). `make signoff` in a fresh clone gave the same verdicts and figures (`runs/route-9.rst`).
+- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. Release 1.0's whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. Route-10's and route-11's base sign-offs, on release 1.1's flow, are SIGNOFF FAIL (`runs/route-10.rst`, `runs/route-11.rst`). `make signoff` in a fresh clone gave the same verdicts and figures (`runs/route-9.rst`).
 - Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog 13, as installed; KLayout for the stream and the pictures; the IHP SG13G2 kit in `$PDK_ROOT`.
 - Python 3 with NumPy and pytest.
