@@ -2,9 +2,9 @@
 
 Colymbus-IQC is the IQ-imbalance calibration engine of a four-chain cellular transceiver, on IHP SG13G2 at 122.88 MHz. It measures looped-back transmit tones and their images with sliding-DFT lanes, fits a 16-tap widely linear compensator for each chain and gain state, and writes the coefficients to the receive front end. It also carries the transmit path's 256-bit bus through one register stage. The level is `iqc_engine`, one flat block with 13 SRAM macros. The design has no hierarchy of hardened blocks, so flat timing across a hierarchy does not apply.
 
-<img src="runs/route.png" width="320" alt="routed layout of run route-9">
+<img src="runs/route.png" width="320" alt="routed layout of run route-11">
 
-Routed layout of run route-9 (`make route-picture`): delay lines in the south-west, banks in the north-west, the coefficient SRAM between them, logic to the east with bank control at the mouths of the bank channels, and the pass-through corridor along the east edge with its register at half height.
+Routed layout of run route-11 (`make route-picture`): delay lines in the south-west, banks in the north-west, the coefficient SRAM between them, logic to the east with bank control at the mouths of the bank channels, and the pass-through corridor along the east edge with its register at half height.
 
 ## State
 
