@@ -135,7 +135,13 @@ proc place_at_centre {inst iterms} {
 # With buffers 200 um apart, the builder leaves some roots of short trees with
 # 16 or 32 loads, against the kit's fanout limit of 8. The loads of such a net
 # are split by position into groups of eight, each driven by a copy of the
-# buffer on the same input net, so that no level is added.
+# buffer on the same input net, so that no level is added. Where that input
+# net is a clock gate's output, the copies would all hang on the gate: on
+# route-11 the sg13g2_slgcp_1 of chain[2].bank_gate drove four sg13g2_buf_16
+# (98 fF) at 0.62 ns of slew and 0.52 ns of delay, and its bank registers
+# arrived 2.504 ns late on extraction (final-clock-report). There a buffer of the
+# same master beside the gate drives the original and its copies, a level that
+# takes about 0.15 ns against the 0.35 ns that it saves at the gate.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -155,6 +161,27 @@ foreach net [$block getNets] {
   }
   set loads [lsort -integer -index 1 $loads]
   set input_net [[$driver findITerm A] getNet]
+  set feeder ""
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feeder [$iterm getInst]
+    }
+  }
+  if {$feeder ne "" && ![string match sg13g2_buf* [[$feeder getMaster] getName]]} {
+    set name [$driver getName]_feed
+    set feed [odb::dbInst_create $block [$driver getMaster] $name]
+    set feed_net [odb::dbNet_create $block ${name}_net]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $input_net
+    [$feed findITerm X] connect $feed_net
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $feed_net
+    lassign [$feeder getLocation] x y
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
+    set input_net $feed_net
+    puts "cts: [$feeder getName] ([[$feeder getMaster] getName]) drives [$feed getName] ahead of its split net"
+  }
   for {set first 8} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set name [$driver getName]_split_[expr {$first / 8}]

@@ -84,8 +84,11 @@ report_tns -digits 3
 repair_antennas -iterations 5 -ratio_margin 30
 
 # Diode placement shifts neighbours, and on route-10 it pushed a nand3 from the
-# corridor's edge into it, so the corridor is cleared again.
+# corridor's edge into it, so the corridor is cleared again, and the nets of
+# any cell so moved are routed again incrementally.
+global_route -start_incremental
 clear_corridor
+global_route -end_incremental -congestion_report_file $build/groute_corridor.rpt
 check_placement -verbose
 global_connect
 
