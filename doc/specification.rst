@@ -689,7 +689,10 @@ centre of the sinks' box (747, 1,123 um), with a ``sg13g2_buf_16`` every 400 um,
 tree's root. The tree builder balances taps over the logic band, the pin channels and the corridor as one H-tree
 with ``sg13g2_buf_8`` every 200 um and leaves of at most eight sinks within 50 um, since the kit's fanout limit of 8
 binds clock nets too. Where it leaves a root of a short tree with 16 or 32 loads, the loads are split among copies of
-that buffer, so that no level is added.
+that buffer, so that no level is added. Where that root hangs on a clock gate, the gate's ``sg13g2_slgcp_1`` would
+drive all the copies (four ``sg13g2_buf_16``, 98 fF, 0.85 ns of slew at the slow corner for ``chain[2].bank_gate``),
+so a buffer of the same master beside the gate drives them instead: the latest register at the tree stage moved
+from 2.582 to 2.380 ns at the slow corner on placement estimates (run tree-2).
 
 The builder places a branch point where its topology asks, and one that falls on a macro is legalized into the
 nearest rows, often the gap between the delay-line pairs. Each last-level branch buffer of the free tree that stands

@@ -350,8 +350,17 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 0
      - router, DRC and LVS clean, no antenna net, no slew or capacitance pin; SIGNOFF FAIL (goals rows left pending though met, record)
      - 906,514 um² of standard cells; 50 hold cells (816 um²); 73.1 mW
+   * - tree-2
+     - 9e856bb, on route-11's place.odb
+     - clock tree, repair and global route, placement and merged estimates
+     - +0.028 after the tree stage; +0.059 merged estimate at global route
+     - 0
+     - +0.031 after the tree stage
+     - 0
+     - not run
+     - latest clk register 2.380 ns at the tree stage (slow, estimate), against 2.582; one buffer behind chain[2]'s bank gate
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``groute-1.rst`` (global-route repair on the merged estimate), ``tree-1.rst`` (clock-tree sizing, branch buffers and dummy loads), ``eco-2.rst`` (one optimization stage and one ECO stage, hold after the last full route), ``power-1.rst`` (clock gating of the measurement banks), ``route-10.rst`` (release 1.1's flow without the bank gates, from the floorplan to the base's sign-off), ``route-11.rst`` (the same with the bank gates, from synthesis), ``route-2.rst`` (channels,
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``groute-1.rst`` (global-route repair on the merged estimate), ``tree-1.rst`` (clock-tree sizing, branch buffers and dummy loads), ``eco-2.rst`` (one optimization stage and one ECO stage, hold after the last full route), ``power-1.rst`` (clock gating of the measurement banks), ``route-10.rst`` (release 1.1's flow without the bank gates, from the floorplan to the base's sign-off), ``route-11.rst`` (the same with the bank gates, from synthesis), ``tree-2.rst`` (the split branch root behind a clock gate), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the
