@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route optimize eco final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route optimize eco final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record cell-groups route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
@@ -304,6 +304,11 @@ groute-estimate: groute
 # figures of the last whole sign-off of both revisions, which its record check holds later runs to
 record:
 	$(PYTHON) scripts/record_figures.py build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_respin/report.json
+
+# cells, area and power by group (registers, logic, clock tree, repair, spares, hold, antenna) from the base's
+# sign-off instance powers; prints a list-table for the run records
+cell-groups:
+	$(PYTHON) scripts/cell_groups.py build/signoff/$(DESIGN)/power/instances.tsv $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --rst
 
 route-picture: gds
 	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/final.gds -rd picture=runs/route.png
