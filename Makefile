@@ -11,7 +11,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route optimize eco final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record cell-groups route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route optimize eco final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record cell-groups slew-report route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
@@ -304,6 +304,17 @@ groute-estimate: groute
 # figures of the last whole sign-off of both revisions, which its record check holds later runs to
 record:
 	$(PYTHON) scripts/record_figures.py build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_respin/report.json
+
+# the ten worst data-pin transitions of the final database on sign-off's extraction, each corner in a session of
+# its own (flow/slew_report.tcl), a figure for the run records
+slew-report: final
+	for entry in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  corner=$${entry%%:*}; spef=build/signoff/$(DESIGN)/parasitics/$${entry#*:}.spef; \
+	  test -f $$spef || { echo "slew-report: $$spef is missing: run the base's sign-off first"; exit 1; }; \
+	  CLOCK_STAGE=final CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef $(OPENROAD) flow/slew_report.tcl > $(BUILD)/slew_final_$$corner.log 2>&1 \
+	    || { tail -3 $(BUILD)/slew_final_$$corner.log; exit 1; }; \
+	  cat $(BUILD)/slew_final_$$corner.rpt; \
+	done
 
 # cells, area and power by group (registers, logic, clock tree, repair, spares, hold, antenna) from the base's
 # sign-off instance powers; prints a list-table for the run records
