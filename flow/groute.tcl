@@ -85,7 +85,20 @@ repair_antennas -iterations 5 -ratio_margin 30
 
 # Diode placement shifts neighbours, and on route-10 it pushed a nand3 from the
 # corridor's edge into it, so the corridor is cleared again, and the nets of
-# any cell so moved are routed again incrementally.
+# any cell so moved are routed again incrementally. The stage's repairs leave
+# some resized pass-through flops PLACED instead of FIRM, and the clearing moved
+# three of them out of the corridor on the first release run of 1.1
+# (final-floorplan-check FAIL cells), so they are fixed first, as the post-route
+# stages' legalization does.
+set fixed_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_tx_stage.* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed_flops
+  }
+}
+puts "groute: $fixed_flops pass-through flops fixed before the corridor is cleared"
 global_route -start_incremental
 clear_corridor
 global_route -end_incremental -congestion_report_file $build/groute_corridor.rpt
