@@ -84,9 +84,14 @@ proc slew_rows {report} {
 }
 
 # The driver of every pin in the table takes the next size of its own cell
-# until the pin's slew is under 97% of its limit. One size was not enough for
+# until the pin's slew is under 85% of its limit. One size was not enough for
 # the wire buffers that the optimization's repair_design left 880 um from the
-# coefficient SRAM's pins (A_DIN[10] at 1.71 ns, 0.88 ns as sg13g2_buf_2).
+# coefficient SRAM's pins (A_DIN[10] at 1.71 ns, 0.88 ns as sg13g2_buf_2). A
+# sized driver's net is routed again, and longer: on the first release run of
+# 1.1, wire25062 stopped at sg13g2_buf_2 with delay lines 0 and 1's A_ADDR[0]
+# at 95% of 0.5952 ns, and read 0.616 ns (103%) on the stage's own extraction
+# after its route, so the target leaves 15% for that.
+set slew_target 0.85
 set targets [dict create]
 dict for {pin_name limit} [slew_rows $build/eco_slew.rpt] {
   set pin [find_pin $pin_name]
@@ -109,7 +114,7 @@ dict for {name pins} $targets {
     }
     set master [get_property $inst ref_name]
     set next [next_size $master]
-    if {$worst < 0.97 || $next eq ""} {
+    if {$worst < $slew_target || $next eq ""} {
       break
     }
     replace_cell $inst [lindex [get_lib_cells */$next] 0]
