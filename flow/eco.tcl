@@ -184,6 +184,76 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 puts "eco: $rerouted nets routed again, the new nets besides"
 set markers [route_detailed eco_drc]
 set markers [antenna_passes eco $markers]
+
+# A net that the diode passes leave over the ratio gets diodes under its route,
+# at a quarter, a half and three quarters of the way from each gate over the
+# ratio to the driver, and is routed again. On the second release run of 1.1
+# the 1,000 um Metal2 run of net23687 (the bus into u_tx_stage.tx_out[135]_reg)
+# reached its driver only through Metal3, so at Metal2 it held the flop's gate
+# alone (ratio 893 against 200). Ten diode passes placed eleven diodes 50 to
+# 90 um south of the flop, where the full column of pass-through flops left
+# room, and the router joined them through Metal3 to Metal5, which the rule
+# counts only above Metal2. The jumper pass inserts nothing on a detailed route.
+set report $build/eco_antennas_left.rpt
+set left_nets {}
+if {[check_antennas -report_file $report] > 0} {
+  foreach line [split [read_file $report] \n] {
+    if {[regexp {^Net: (\S+)} $line match name]} {
+      lappend left_nets $name
+    }
+  }
+  if {[llength $left_nets] == 0} {
+    error "eco: check_antennas counts nets over the ratio, but $report names none"
+  }
+}
+if {[llength $left_nets] > 0} {
+  remove_fill
+  global_route -start_incremental
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set wire_diodes {}
+  foreach name $left_nets {
+    set net [$block findNet $name]
+    set driver ""
+    set gates {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend gates $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: antenna net $name has no driving cell"
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach gate $gates {
+      lassign [$gate getAvgXY] found gate_x gate_y
+      foreach share {0.25 0.5 0.75} {
+        set inst [odb::dbInst_create $block $diode wire_diode_[llength $wire_diodes]]
+        [$inst findITerm A] connect $net
+        $inst setLocation [expr {int($gate_x + $share * ($driver_x - $gate_x))}] [expr {int($gate_y + $share * ($driver_y - $gate_y))}]
+        $inst setPlacementStatus PLACED
+        lappend wire_diodes $inst
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $wire_diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {100 20}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $build/eco_wire_diodes_congestion.rpt
+  set markers [route_detailed eco_wire_diodes]
+  puts "eco: [llength $wire_diodes] diodes under the routes of [llength $left_nets] nets ([join $left_nets {, }]), [check_antennas -report_file $build/eco_antennas_after_wire_diodes.rpt] nets over the ratio after them"
+}
 finish_placement eco
 save_stage eco
 
