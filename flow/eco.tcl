@@ -194,19 +194,26 @@ set markers [antenna_passes eco $markers]
 # 90 um south of the flop, where the full column of pass-through flops left
 # room, and the router joined them through Metal3 to Metal5, which the rule
 # counts only above Metal2. The jumper pass inserts nothing on a detailed route.
-set report $build/eco_antennas_left.rpt
-set left_nets {}
-if {[check_antennas -report_file $report] > 0} {
-  foreach line [split [read_file $report] \n] {
-    if {[regexp {^Net: (\S+)} $line match name]} {
-      lappend left_nets $name
+# The new route of such a net can push a neighbour over the ratio (net24862
+# on the third run), so the diode passes follow each round, up to three rounds.
+proc antenna_nets {report} {
+  set nets {}
+  if {[check_antennas -report_file $report] > 0} {
+    foreach line [split [read_file $report] \n] {
+      if {[regexp {^Net: (\S+)} $line match name]} {
+        lappend nets $name
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "eco: check_antennas counts nets over the ratio, but $report names none"
     }
   }
-  if {[llength $left_nets] == 0} {
-    error "eco: check_antennas counts nets over the ratio, but $report names none"
-  }
+  return $nets
 }
-if {[llength $left_nets] > 0} {
+
+proc wire_diodes {left_nets round} {
+  global build
+  set block [ord::get_db_block]
   remove_fill
   global_route -start_incremental
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -229,7 +236,7 @@ if {[llength $left_nets] > 0} {
     foreach gate $gates {
       lassign [$gate getAvgXY] found gate_x gate_y
       foreach share {0.25 0.5 0.75} {
-        set inst [odb::dbInst_create $block $diode wire_diode_[llength $wire_diodes]]
+        set inst [odb::dbInst_create $block $diode wire_diode_${round}_[llength $wire_diodes]]
         [$inst findITerm A] connect $net
         $inst setLocation [expr {int($gate_x + $share * ($driver_x - $gate_x))}] [expr {int($gate_y + $share * ($driver_y - $gate_y))}]
         $inst setPlacementStatus PLACED
@@ -250,10 +257,21 @@ if {[llength $left_nets] > 0} {
     $inst setPlacementStatus PLACED
   }
   global_connect
-  global_route -end_incremental -congestion_report_file $build/eco_wire_diodes_congestion.rpt
-  set markers [route_detailed eco_wire_diodes]
-  puts "eco: [llength $wire_diodes] diodes under the routes of [llength $left_nets] nets ([join $left_nets {, }]), [check_antennas -report_file $build/eco_antennas_after_wire_diodes.rpt] nets over the ratio after them"
+  global_route -end_incremental -congestion_report_file $build/eco_wire_diodes_congestion_$round.rpt
+  set markers [route_detailed eco_wire_diodes_$round]
+  puts "eco: round $round, [llength $wire_diodes] diodes under the routes of [llength $left_nets] nets ([join $left_nets {, }])"
+  return $markers
 }
+
+for {set round 1} {$round <= 3} {incr round} {
+  set left_nets [antenna_nets $build/eco_antennas_left_$round.rpt]
+  if {[llength $left_nets] == 0} {
+    break
+  }
+  set markers [wire_diodes $left_nets $round]
+  set markers [antenna_passes eco_wire_diodes_$round $markers]
+}
+puts "eco: [llength [antenna_nets $build/eco_antennas_left.rpt]] nets over the antenna ratio after the diodes under routes"
 finish_placement eco
 save_stage eco
 
