@@ -17,7 +17,7 @@ import sys
 RULES = [
     ("fill", None, r"^sg13g2_(fill|decap)_"),
     ("SRAM macros", None, r"^RM_IHPSG13_"),
-    ("antenna diodes", r"^ANTENNA", r"^sg13g2_antennan?p$"),
+    ("antenna diodes", None, r"^sg13g2_antennan?p$"),
     ("hold cells", r"^hold\d", None),
     ("spares", r"^spare_", None),
     ("clock tree: leaf buffers", r"^(clkbuf_leaf_|branch_leaf_|gate_leaf_|clkload)", None),
