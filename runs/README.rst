@@ -359,8 +359,17 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 0
      - not run
      - latest clk register 2.380 ns at the tree stage (slow, estimate), against 2.582; one buffer behind chain[2]'s bank gate
+   * - route-12
+     - 712a51f through optimization, 859684a from the ECO stage, fresh clone
+     - synthesis to GDS, whole sign-off of the base and the respin (release 1.1)
+     - +0.269 at sign-off
+     - 0
+     - +0.189 slow, +0.029 fast, both modes
+     - 0
+     - router, DRC and LVS clean, no antenna net, no slew or capacitance pin; base SIGNOFF OPEN on the record alone before ``make record``
+     - 906,852 um² of standard cells; 41 hold cells (670 um²); 73.1 mW; insertion 2.387 ns
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``groute-1.rst`` (global-route repair on the merged estimate), ``tree-1.rst`` (clock-tree sizing, branch buffers and dummy loads), ``eco-2.rst`` (one optimization stage and one ECO stage, hold after the last full route), ``power-1.rst`` (clock gating of the measurement banks), ``route-10.rst`` (release 1.1's flow without the bank gates, from the floorplan to the base's sign-off), ``route-11.rst`` (the same with the bank gates, from synthesis), ``tree-2.rst`` (the split branch root behind a clock gate), ``route-2.rst`` (channels,
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``groute-1.rst`` (global-route repair on the merged estimate), ``tree-1.rst`` (clock-tree sizing, branch buffers and dummy loads), ``eco-2.rst`` (one optimization stage and one ECO stage, hold after the last full route), ``power-1.rst`` (clock gating of the measurement banks), ``route-10.rst`` (release 1.1's flow without the bank gates, from the floorplan to the base's sign-off), ``route-11.rst`` (the same with the bank gates, from synthesis), ``tree-2.rst`` (the split branch root behind a clock gate), ``route-12.rst`` (release 1.1 from a fresh clone, against release 1.0), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the

@@ -80,8 +80,9 @@ Its corridor clearing after the antenna diodes, which is new in that commit, mov
 inside an incremental route. The merged estimate read setup +0.059 ns and hold -0.069 ns (route-11: +0.076 and
 -0.068 ns); hold is repaired after routing.
 
-Open
-----
+Result
+------
 
-Whether the latest register stays inside 2.5 ns on extraction is decided by the fresh-clone release run, which
-rebuilds every stage with this change.
+Run route-12, the fresh-clone release run with this change, read the latest clk register at 2.387 ns at the slow
+corner on sign-off's extraction (``spare_2_flop_0``, mean 2.141 ns), none over 2.5 ns, and ``make
+final-clock-report`` passed at every corner.
