@@ -373,4 +373,4 @@ Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement seri
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the
-routed GDS of route-11, drawn by ``make route-picture`` with the kit's layer colours.
+routed GDS of route-12 (release 1.1), drawn by ``make route-picture`` with the kit's layer colours.

@@ -2,53 +2,53 @@
 
 Colymbus-IQC is the IQ-imbalance calibration engine of a four-chain cellular transceiver, on IHP SG13G2 at 122.88 MHz. It measures looped-back transmit tones and their images with sliding-DFT lanes, fits a 16-tap widely linear compensator for each chain and gain state, and writes the coefficients to the receive front end. It also carries the transmit path's 256-bit bus through one register stage. The level is `iqc_engine`, one flat block with 13 SRAM macros. The design has no hierarchy of hardened blocks, so flat timing across a hierarchy does not apply.
 
-<img src="runs/route.png" width="320" alt="routed layout of run route-11">
+<img src="runs/route.png" width="320" alt="routed layout of run route-12">
 
-Routed layout of run route-11 (`make route-picture`): delay lines in the south-west, banks in the north-west, the coefficient SRAM between them, logic to the east with bank control at the mouths of the bank channels, and the pass-through corridor along the east edge with its register at half height.
+Routed layout of run route-12, release 1.1 (`make route-picture`): delay lines in the south-west, banks in the north-west, the coefficient SRAM between them, logic to the east with bank control at the mouths of the bank channels, and the pass-through corridor along the east edge with its register at half height.
 
 ## State
 
-**Release 1.0 is signed off; release 1.1 is in progress and not signed off.**
+**Release 1.1 is signed off: SIGNOFF PASS for `iqc_engine` and `iqc_engine_respin` on route-12, both also with `--release`. Release 1.1 is commit 6acdf16. Release 1.0 stays buildable.**
 
-Release 1.0 is commit 4588edd: SIGNOFF PASS for `iqc_engine` and `iqc_engine_respin` on route-9, both also with `--release`. To rebuild it, check out 4588edd in a fresh clone and run `FLOW_THREADS=14 make signoff` (3 h 56 min from an empty build folder). Since the lock gained release 1.1's goals after it, that rebuild now fails only the lock check.
+Release 1.0 is commit 4588edd (route-9). To rebuild it, check out 4588edd in a fresh clone and run `FLOW_THREADS=14 make signoff` (3 h 56 min from an empty build folder). Since the lock gained release 1.1's goals after it, that rebuild now fails only the lock check.
 
 ### Release 1.1
 
-Release 1.1 recovers area and power on the base and closes release 1.0's weaknesses at their causes. The flow now has these changes, each with its run record in `runs/`:
+Release 1.1 recovers area and power on the base and closes release 1.0's weaknesses at their causes. The flow has these changes, each with its run record in `runs/`:
 
 - data transitions held to 1.263 ns in both modes' constraints (the specification's electrical limits), and a repeater on each long scan net of a spare flop;
-- a clock tree without dummy loads, with branch buffers moved to their leaves and four-times leaves where insertion allows (`tree-1.rst`);
-- global-route repair on the merged estimate, which `make correlation` now holds to the C1 goal (`groute-1.rst`);
-- one optimization stage (`make optimize`) that ends with the one full post-route route, and one ECO stage (`make eco`) that repairs hold, setup, slew and capacitance on its extraction and routes only the changed nets, with hold repaired after the last full route at 0.02 ns (`eco-2.rst`). The fix and touch stages are gone;
+- a clock tree without dummy loads, with branch buffers moved to their leaves, four-times leaves where insertion allows (`tree-1.rst`), and a buffer behind a clock gate whose branch root the tree stage splits (`tree-2.rst`);
+- global-route repair on the merged estimate, which `make correlation` holds to the C1 goal (`groute-1.rst`), and the corridor cleared again after the antenna diodes, with the pass-through flops fixed first;
+- one optimization stage (`make optimize`) that ends with the one full post-route route, and one ECO stage (`make eco`) that repairs hold, setup, slew and capacitance on its extraction and routes only the changed nets, with hold repaired after the last full route at 0.02 ns (`eco-2.rst`); slew drivers are sized to 85% of the limit, and a net that the diode passes leave over the antenna ratio gets diodes under its route (`route-12.rst`). The fix and touch stages are gone;
 - clock gating of the measurement banks' 1,108 free-running registers behind six gates (`power-1.rst`, design review P1), for power.
 
-Route-10 ran the flow of commit d639a9b (everything above but the bank gates) from the floorplan at `FLOW_THREADS=8`, with the whole sign-off of the base (`runs/route-10.rst`). Route-11 ran the flow of commit ed52215, with the bank gates, from synthesis at `FLOW_THREADS=6` (`runs/route-11.rst`). That flow is this commit's but for the global-route stage's corridor clearing after its antenna diodes (commit 980a6c6), which no run has shown yet. Neither run comes from a fresh clone.
+Route-12 is the release run: `FLOW_THREADS=14 make signoff` in a fresh clone with an empty build folder. It built synthesis through the optimization stage at commit 712a51f; its base sign-off then failed antenna on one net, the ECO stage was mended (0c3cc25, 859684a), and `make signoff` in the same clone at 859684a kept the stages whose inputs had not changed and rebuilt the ECO stage and everything after it. Every stage input of this commit is that of 859684a. Two earlier fresh clones, at 9e856bb and 243493c, stopped on faults that were then mended (`runs/route-12.rst`). The post-route stages took 3,173 s, against 8,073 s for release 1.0. The figures below are route-12's sign-off. `make record` wrote them to `runs/signoff.csv` at commit 6acdf16, and on that commit `signoff run --release` gave SIGNOFF PASS for `iqc_engine` (30 checks passed, frozen, rebuilt, levels and faults not applicable) and for `iqc_engine_respin` (31 passed, its record and zero-change goals among them) on route-12's databases. The respin on the new base: no cell added, moved or resized, 64 nets routed again, carry-in +1.462 ns at the slow corner, equivalence and the base-layer XOR pass.
 
-| figure | goal | route-9 (release 1.0) | route-10 | route-11 |
-|---|---|---|---|---|
-| setup, slow / typical / fast | at least +0.2 ns slow | +0.344 / +1.762 / +2.429 ns | +0.351 / +2.276 / +2.757 ns | +0.303 / +2.307 / +2.769 ns |
-| hold, slow / typical / fast, both modes | met | +0.404 / +0.209 / +0.098 ns | +0.137 / +0.072 / +0.017 ns | +0.197 / +0.099 / +0.033 ns |
-| cell area | at most 910,000 um² | 1,000,288 um² | 901,379 um² | **906,514 um², met** |
-| hold cells | | 5,885 (96,100 um²) | 30 (490 um²) | 50 (816 um²) |
-| power, typical, workload | at most 78 mW | 86.4 mW | 82.4 mW | **73.1 mW, met** |
-| clock / sequential / combinational / macro power | | 22.5 / 26.2 / 14.3 / 23.5 mW | 19.7 / 27.5 / 11.8 / 23.5 mW | 15.6 / 22.3 / 11.8 / 23.5 mW |
-| slew | Liberty limits and 1.263 ns on data | met (Liberty only) | 2 pins over | met |
-| clock insertion on extraction | at most 2.5 ns slow | 2.524 ns, 13 registers over | 2.569 ns, 12 over | **2.504 ns, 16 over** |
-| C1, stage's estimate against sign-off | within about 0.2 ns | -0.586 ns | -0.155 ns | +0.040 ns, met |
-| port skew, clock-pin slew | 0.25 ns, 150 ps | 0.224 ns, 66.5 ps | 0.210 ns, 65.6 ps | 0.178 ns, 136.2 ps |
-| DRC, LVS, antenna, routing | clean | clean | clean | clean |
-| sign-off of the base | SIGNOFF PASS | PASS | FAIL: electrical, goals, record | FAIL: goals (two rows left pending though met, now removed), record |
-| post-route stages' wall time | | 8,073 s at 14 threads | 2,881 s at 8 threads | 3,271 s at 6 threads |
+| figure | goal | release 1.0 (route-9) | release 1.1 (route-12) |
+|---|---|---|---|
+| setup, slow / typical / fast | at least +0.2 ns slow | +0.344 / +1.762 / +2.429 ns | +0.269 / +2.619 / +2.989 ns |
+| hold, slow / typical / fast, both modes | met | +0.404 / +0.209 / +0.098 ns | +0.189 / +0.100 / +0.029 ns |
+| cell area | at most 910,000 um² | 1,000,288 um² | **906,852 um², met** |
+| hold cells | | 5,885 (96,100 um²) | 41 (670 um²) |
+| repair and port buffers | | 6,835 (59,706 um²) | 7,255 (67,008 um²) |
+| clock tree cells | | 2,244 (51,977 um², 639 dummy loads among them) | 1,675 (46,055 um², clock gates among them) |
+| power, typical, workload | at most 78 mW | 86.4 mW | **73.1 mW, met** |
+| clock / sequential / combinational / macro power | | 22.5 / 26.2 / 14.3 / 23.5 mW | 15.6 / 22.2 / 11.8 / 23.5 mW |
+| worst data-pin transition, slow | 1.263 ns (Liberty limits on SRAM pins) | 2.190 ns (Liberty limits only then) | 1.150 ns; SRAM inputs 0.577 ns against 0.595 |
+| clock insertion on extraction | at most 2.5 ns slow | 2.524 ns, 13 registers over | **2.387 ns, none over** |
+| port registers from the mean, clock-pin slew | 0.25 ns, 150 ps typical | 0.224 ns, 66.5 ps | 0.240 ns, 131.4 ps |
+| C1, stage's estimate against sign-off | within about 0.2 ns | -0.586 ns | -0.138 ns, met |
+| static IR drop | 2.5% | 0.57% | 0.126% |
+| DRC, LVS, antenna, routing | clean | clean | clean |
+| sign-off | SIGNOFF PASS | PASS, both revisions, `--release` | PASS, both revisions, `--release` (30 and 31 checks) |
 
 Open in release 1.1, in `signoff/pending` or listed here:
 
-- **Clock insertion on extraction** (`final-clock-report/insertion`): 16 registers over 2.5 ns on route-11, the latest a bank output register at 2.504 ns behind its gate. Setup and hold pass with it.
-- **Record** (`iqc_engine*:record:*`): `runs/signoff.csv` keeps route-9's figures until the run that release 1.1 signs off is recorded (`make record`) and reproduced.
-- **Not yet run:** `make signoff` from a fresh clone on this commit, the respin on the new base (built and checked on route-10 only: frozen, carry-in +1.853 ns, equivalence and XOR pass), and `--release` for either revision. Release 1.1 is therefore not signed off.
-- **Clock-pin slew** reads 136.2 ps on route-11 against 150 ps, on the bank gates' branches, so its margin is small.
-- **Static IR drop** reads 0.12% on routes 10 and 11 against 0.57% on route-9 at the same feed points; the cause of the change has not been examined.
-- **Slew at SRAM inputs:** route-10 left the coefficient SRAM's address at 0.824 ns behind an 811 um repeater; route-11 met every limit, but the ECO stage sizes such a driver on the optimization's extraction and does not repeat the wire, so the fault can come back with another placement.
-- The spare rows of release 1.0 below.
+- **Spares** (pending rows, as in release 1.0): the centre bands of the four two-port macros lie up to 131.2 um from a spare cluster against 100 um; no cell can stand nearer. After the respin, the two status clusters keep no spare flop.
+- **Small margins:** the worst port register is 0.240 ns from the mean against 0.25 ns (`write_data[34]_reg` of the receive interface), the clock-pin slew 131.4 ps against 150 ps on the banks' gated branches, the worst SRAM input 0.577 ns against 0.595 ns, and hold +0.029 ns at the fast corner.
+- **Long SRAM-input nets:** the ECO stage sizes their drivers with 15% in hand and does not repeat the wire; a blanket wire-length limit at global route added 2,246 buffers and was not taken.
+- **The respin step's own timing** (platform's nominal extraction rules, two corners in one session) reads -0.010 ns setup and -0.012 ns hold for the whole design, where route-9's respin read +0.208 and +0.100 ns; sign-off passes at every corner on its own extraction. The cause of the change has not been examined.
+- **The release run's history:** the stages through optimization were built at 712a51f and the rest at 859684a, in one clone; no single `make signoff` has run from an empty folder at 859684a.
 
 ### Release 1.0
 
@@ -112,10 +112,10 @@ The RTL was frozen at commit 5494810 for release 1.0. Release 1.1 changes `rtl/`
 - `scripts/scan_shift_sim.py`, which shifts a pattern through all eight chains of the placed netlist in Icarus;
 - a check that `signoff/iqc_engine.power.toml` matches its generator, `scripts/feed_points.py`.
 
-`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route optimization (`make optimize`: repair on extracted parasitics, then every signal net routed again), the ECO stage (`make eco`: hold, setup, slew and capacitance on the optimization's extraction, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation), the whole `signoff run` of the base, and `make correlation`, which times the final database on sign-off's SPEF and on the flow's estimates (closure item C1, `scripts/correlation.py` through `scripts/listed.py`). It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets, on placement estimates (`scripts/clock_reports.sh`). `make final-clock-report`, part of `make signoff`, does the same on the final database with sign-off's extraction at each corner. `make groute-estimate` reports the global-route stage's database on the flow's estimate and on the merged one (`runs/correlation-2.rst`). `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`; route-10 ran at 8. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The optimization and ECO stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
+`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route optimization (`make optimize`: repair on extracted parasitics, then every signal net routed again), the ECO stage (`make eco`: hold, setup, slew and capacitance on the optimization's extraction, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation), the whole `signoff run` of the base, and `make correlation`, which times the final database on sign-off's SPEF and on the flow's estimates (closure item C1, `scripts/correlation.py` through `scripts/listed.py`). It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets, on placement estimates (`scripts/clock_reports.sh`). `make final-clock-report`, part of `make signoff`, does the same on the final database with sign-off's extraction at each corner. `make slew-report` lists the ten worst data-pin transitions of the final database on sign-off's extraction at each corner (`flow/slew_report.tcl`, a figure for the records, no check), and `make cell-groups` gives cells, area and power by group from sign-off's instance powers (`scripts/cell_groups.py`, which stops on an instance that no group takes). `make groute-estimate` reports the global-route stage's database on the flow's estimate and on the merged one (`runs/correlation-2.rst`). `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`; route-10 ran at 8, route-11 at 6, route-12 at 14. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The optimization and ECO stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
 
 ## Tools
 
-- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. Release 1.0's whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. Route-10's and route-11's base sign-offs, on release 1.1's flow, are SIGNOFF FAIL (`runs/route-10.rst`, `runs/route-11.rst`). `make signoff` in a fresh clone gave the same verdicts and figures (`runs/route-9.rst`).
+- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. Release 1.0's whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. Release 1.1's whole runs are route-12's (`runs/route-12.rst`). Route-10's and route-11's base sign-offs, on earlier states of release 1.1's flow, are SIGNOFF FAIL (`runs/route-10.rst`, `runs/route-11.rst`). For release 1.0, `make signoff` in a fresh clone gave the same verdicts and figures as route-9 (`runs/route-9.rst`).
 - Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog 13, as installed; KLayout for the stream and the pictures; the IHP SG13G2 kit in `$PDK_ROOT`.
 - Python 3 with NumPy and pytest.
