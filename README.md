@@ -10,6 +10,8 @@ Routed layout of run route-12, release 1.1 (`make route-picture`): delay lines i
 
 **Release 1.1 is signed off: SIGNOFF PASS for `iqc_engine` and `iqc_engine_respin` on route-12, both also with `--release`. Release 1.1 is commit 6acdf16. Release 1.0 stays buildable.**
 
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 6acdf16 with an empty HOME in 14 min 34 s.
+
 Release 1.0 is commit 4588edd (route-9). To rebuild it, check out 4588edd in a fresh clone and run `FLOW_THREADS=14 make signoff` (3 h 56 min from an empty build folder). Since the lock gained release 1.1's goals after it, that rebuild now fails only the lock check.
 
 ### Release 1.1
@@ -31,7 +33,7 @@ Route-12 is the release run: `FLOW_THREADS=14 make signoff` in a fresh clone wit
 | cell area | at most 910,000 um² | 1,000,288 um² | **906,852 um², met** |
 | hold cells | | 5,885 (96,100 um²) | 41 (670 um²) |
 | repair and port buffers | | 6,835 (59,706 um²) | 7,255 (67,008 um²) |
-| clock tree cells | | 2,244 (51,977 um², 639 dummy loads among them) | 1,675 (46,055 um², clock gates among them) |
+| clock tree cells | | 2,244 (51,977 um², the 11 clock gates and 639 dummy loads among them) | 1,675 (46,055 um², the 17 clock gates among them) |
 | power, typical, workload | at most 78 mW | 86.4 mW | **73.1 mW, met** |
 | clock / sequential / combinational / macro power | | 22.5 / 26.2 / 14.3 / 23.5 mW | 15.6 / 22.2 / 11.8 / 23.5 mW |
 | worst data-pin transition, slow | 1.263 ns (Liberty limits on SRAM pins) | 2.190 ns (Liberty limits only then) | 1.150 ns; SRAM inputs 0.577 ns against 0.595 |
