@@ -206,10 +206,11 @@ Register port
 The register-domain side captures a request from the four-phase handshake on ``reg_clk``. Request and acknowledge
 cross as levels through ``sync_2ff``. Each request carries a one-bit tag that toggles with every new request and that
 the acknowledge returns, and an acknowledge is accepted only for the request whose tag it carries. Address, direction
-and write data are held stable while the request crosses. Read data is held in a core-domain register that ``rst_n``
-does not clear, so an acknowledge that is already crossing completes with valid data. After its own reset the
-register side starts no request until the core side reports idle. The core side drops without acknowledge a request
-that falls before it is served.
+and write data are held stable while the request crosses, in register-domain registers that ``reg_rst_n`` does not
+clear, so a request that is already crossing is served as issued. Read data is held in a core-domain register that
+``rst_n`` does not clear, so an acknowledge that is already crossing completes with valid data. After its own reset
+the register side starts no request until the core side reports idle. The core side drops without acknowledge a
+request that falls before it is served.
 
 Size
 ~~~~

@@ -43,8 +43,9 @@ module reg_bridge (
   assign still_asked = req_seen && (tag_seen == serve_tag);
   assign cross_ack_tag = serve_tag;
 
-  // The held fields have been stable for a register clock cycle when the
-  // synchronized request is seen, so they are sampled directly.
+  // The held fields are loaded a register cycle before the request rises and
+  // no reset clears them, so they are stable whenever the synchronized request
+  // is seen, and they are sampled directly.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;

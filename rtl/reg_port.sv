@@ -57,9 +57,6 @@ module reg_port (
       settle_seen <= 1'b0;
       cross_req <= 1'b0;
       cross_tag <= 1'b0;
-      cross_write <= 1'b0;
-      cross_addr <= '0;
-      cross_wdata <= '0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
@@ -73,9 +70,6 @@ module reg_port (
 
         IDLE: begin
           if (reg_req && core_up) begin
-            cross_write <= reg_write;
-            cross_addr <= reg_addr;
-            cross_wdata <= reg_wdata;
             cross_tag <= !cross_tag;
             state <= LAUNCH;
           end
@@ -113,6 +107,18 @@ module reg_port (
           state <= SETTLE;
         end
       endcase
+    end
+  end
+
+  // Held request fields. The core side samples them whenever its synchronized
+  // request is 1, which can last two core cycles after a register reset has
+  // dropped the request, so no reset clears them. They change only in IDLE,
+  // which is entered once the core side has let the previous request go.
+  always_ff @(posedge reg_clk) begin
+    if ((state == IDLE) && reg_req && core_up) begin
+      cross_write <= reg_write;
+      cross_addr <= reg_addr;
+      cross_wdata <= reg_wdata;
     end
   end
 

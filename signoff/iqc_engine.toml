@@ -58,7 +58,7 @@ reason = "request level and its tag into clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.cross_write*", "u_reg_port.cross_addr*", "u_reg_port.cross_wdata*"]
-reason = "direction, address and write data loaded with the tag one register cycle before the request and held until the acknowledge, sampled when the synchronized request is seen"
+reason = "direction, address and write data loaded with the tag one register cycle before the request rises and changed only when the register side takes its next request, after the core side has let this one go; no reset clears them, so they are stable whenever the synchronized request is seen"
 
 [[crossing]]
 scheme = "synchroniser"
