@@ -150,11 +150,9 @@ run on it, so metal fill and the density check belong to the chip.
 Metal respin
 ------------
 
-The respin changes Metal1 and the layers above it only. Two register-map changes come with it. ``STATUS`` bits 15
-to 12 read the sticky iteration-limit flag of each chain, set when a loop of that chain stops at its iteration
-limit without converging and cleared by a write of ``STATUS`` with the chain's bit 3 to 0 set. The coefficient
-update rounds half up instead of truncating. Both are given in the interface specification's register map and in
-the specification's late changes.
+The respin changes Metal1 and the layers above it only. Two register-map changes come with it: the sticky
+iteration-limit flags in ``STATUS`` bits 15 to 12, and a coefficient update that rounds half up instead of truncating.
+Both are given in the interface specification's register fields and in the specification's late changes.
 
 Hand-off views
 --------------

@@ -321,7 +321,7 @@ register also read 0 and ignore writes.
      - 0
    * - 0x005
      - ``STATUS``
-     - read, write 1 to clear ``DONE``
+     - read, write 1 to clear ``DONE`` and ``LIMIT``
      - 0x00010000
    * - 0x006
      - ``FREEZE``
@@ -399,8 +399,9 @@ Register fields
      - effective freeze of chain c
    * - ``STATUS``
      - 15 to 12
-     - reserved
-     - read 0, held for the iteration-limit flags of the respin
+     - ``LIMIT``
+     - set with ``DONE`` when a loop on chain c stops at its limit without converging, sticky, cleared with
+       ``DONE`` by writing 1 to bit c; 0 in the base revision
    * - ``STATUS``
      - 16
      - ``CLEARING``
@@ -448,11 +449,12 @@ Register fields
    * - ``FREEZE_POINTER[c]``
      - 8 to 0
      - ``POINTER``
-     - delay-line address that the next sample would have used when chain c froze
+     - while chain c is frozen, the delay-line address that the next sample would have used when it froze,
+       otherwise the address of the next sample
 
-A start for a chain whose loop or fit command is already pending or active is ignored. Writing 1 to a ``LOOP`` or
-``FIT`` bit also clears the chain's freeze request, even when the start itself is ignored. When the same cycle sets
-and clears a ``DONE`` bit, the bit is set.
+A start for a chain whose loop or fit command is already pending or active is ignored. A write with both bits of one
+chain queues the loop. Writing 1 to a ``LOOP`` or ``FIT`` bit also clears the chain's freeze request, even when the
+start itself is ignored. When the same cycle sets and clears a ``DONE`` or ``LIMIT`` bit, the bit is set.
 
 Memory windows
 --------------
@@ -569,7 +571,9 @@ Resets
      - With ``scan_mode`` at 1 both reset synchronizers are bypassed and the tester drives the resets directly.
 
 After a core reset the compensator still holds the set it had, possibly half written. The store is cleared, and
-every loop begins by sending the stored set, so the first fit always adds to what the compensator holds.
+every loop begins by sending the stored set, so the first fit of a loop adds to what the compensator holds. A fit
+command adds to the store as it stands, so after a core reset it must follow a loop on its chain or a rewrite of that
+chain's store words.
 
 Test ports
 ----------

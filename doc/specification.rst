@@ -525,7 +525,7 @@ A loop on chain c runs as follows:
    link. This alignment send makes the compensator hold what the store holds before the first fit adds to it.
 2. Iteration i = 1, 2 and so on starts with a sweep of all slots, followed by a residual pass over the 256 points.
    ``RESIDUAL[c]`` and ``ITERATIONS[c]`` are updated.
-3. The loop stops as converged when the residual is below ``LEVEL``. It stops at the limit when i equals
+3. The loop stops as converged when the residual is below ``LEVEL``. It stops at the limit when i is at least
    max(``ITER_LIMIT``, 1).
 4. Otherwise a fit pass runs over gain states 0 to 3, each updating its 16 words of the store, and the chain's 64
    coefficients are sent. The next iteration follows.
@@ -917,4 +917,4 @@ base sets ``round_enable`` to 1 by case analysis and requires at least 1 ns of s
 corner.
 
 The iteration-limit flags use four spare flip-flops of the clusters beside the status register, on the ungated core
-clock, and spare gates for their set, clear and read paths. They appear in the reserved field of ``STATUS``.
+clock, and spare gates for their set, clear and read paths. They appear in the ``LIMIT`` field of ``STATUS``.
