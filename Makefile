@@ -11,11 +11,11 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck synth floorplan global-place place clock-tree cts groute route optimize eco final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record cell-groups slew-report route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck crossing crossing-fault synth floorplan global-place place clock-tree cts groute route optimize eco final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record cell-groups slew-report route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
-ci: model-test cases respin-cases bench mutants coverage lane-counts xcheck place early floorplan-check spares-check scan-place feed-points
+ci: model-test cases respin-cases bench mutants coverage lane-counts xcheck crossing crossing-fault place early floorplan-check spares-check scan-place feed-points
 
 # model and generated inputs
 model-test:
@@ -43,6 +43,22 @@ lane-counts:
 # no control output unknown after reset, four-state under Icarus
 xcheck:
 	$(PYTHON) scripts/xcheck.py
+
+# a register reset swept across accesses through the register-port crossing, with
+# skewed wire delays, outside sign-off
+crossing:
+	tests/crossing/run.sh build/crossing
+
+# the same bench must fail with the held request fields under reset again
+crossing-fault:
+	rm -rf build/crossing_fault
+	mkdir -p build/crossing_fault
+	cp -r rtl build/crossing_fault/rtl
+	patch -s -p1 -d build/crossing_fault < tests/crossing/reset_fields.patch
+	if tests/crossing/run.sh --rtl build/crossing_fault/rtl build/crossing_fault/work > build/crossing_fault/run.log 2>&1; then \
+	  echo "crossing-fault: the bench passed with the held fields under reset"; exit 1; fi
+	grep -q '^CROSSING FAIL' build/crossing_fault/run.log || { echo "crossing-fault: the bench failed without a CROSSING FAIL line"; exit 1; }
+	grep '^CROSSING FAIL' build/crossing_fault/run.log | head -3
 
 # flow stages, each redone only when the content of its inputs changes
 synth:
