@@ -11,11 +11,11 @@ SDC := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl
 SDC_FAULTS := --fail-on 'STA-[0-9]+.* not found' --fail-on 'unconstrained endpoints'
 
-.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck crossing crossing-fault synth floorplan global-place place clock-tree cts groute route optimize eco final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check scan-place clock-report final-clock-report signoff record cell-groups slew-report route-picture picture clean \
+.PHONY: ci model-test cases bench mutants coverage lane-counts xcheck crossing crossing-fault synth floorplan global-place place clock-tree cts groute route optimize eco final gds handoff feed-points correlation groute-estimate early floorplan-check spares-check spares-fault scan-place clock-report final-clock-report signoff record cell-groups slew-report route-picture picture clean \
   respin-tree respin-cases respin-synth respin-trace respin respin-gds respin-timing respin-equivalence respin-xor respin-xor-fault \
   respin-scan respin-spares respin-checks respin-handoff
 
-ci: model-test cases respin-cases bench mutants coverage lane-counts xcheck crossing crossing-fault place early floorplan-check spares-check scan-place feed-points
+ci: model-test cases respin-cases bench mutants coverage lane-counts xcheck crossing crossing-fault place early floorplan-check spares-check spares-fault scan-place feed-points
 
 # model and generated inputs
 model-test:
@@ -258,6 +258,10 @@ floorplan-check: place
 
 spares-check: place
 	$(LISTED) spares-check -- $(PYTHON) scripts/check_spares.py $(BUILD)/place.odb
+
+# the spare check must fail inside a two-port macro once the clusters at its pin edge are gone
+spares-fault: place
+	$(PYTHON) scripts/spares_fault.py $(BUILD)/place.odb $(BUILD)/spares_fault
 
 scan-place: place
 	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/place.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift_place

@@ -901,7 +901,8 @@ cell area.
 The spare script measures the distance to the nearest cluster for every core point, inside the macros included. A
 point at the centre line of a two-port macro lies 109.9 um from its nearest edge and 10 um more from the nearest row,
 so a band along the centre of each delay-line macro cannot come within 100 um of a cluster. The script lists exactly
-those bands as a miss and every other point as covered or not.
+those bands, the points that no row can bring within 100 um, as a miss up to 131.2 um from a cluster, and every other
+point as covered or not.
 
 Late changes
 ------------

@@ -18,6 +18,8 @@ REACH = 100.0
 STEP = 5.0
 BUCKET = 50.0
 TWO_PORT = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# the worst distance of the two-port centre bands that signoff/pending lists
+BAND_WORST = 131.2
 SKIPPED = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 FLOP = "sg13g2_sdfrbpq_1"
 TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
@@ -206,8 +208,29 @@ def reaching_edge(bounds, core):
             core[2] if core[2] - x2 < 1.0 else x2, core[3] if core[3] - y2 < 1.0 else y2)
 
 
+def free_rows(block):
+    # row segments that a cluster could use: rows with the hard blockages cut out
+    blockages = [box(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    segments = []
+    for row in block.getRows():
+        x1, y1, x2, y2 = box(block, row.getBBox())
+        cuts = sorted((b[0], b[2]) for b in blockages if b[1] < y2 and b[3] > y1 and b[0] < x2 and b[2] > x1)
+        for left, right in cuts:
+            if left > x1:
+                segments.append((x1, y1, min(left, x2), y2))
+            x1 = max(x1, right)
+        if x1 < x2:
+            segments.append((x1, y1, x2, y2))
+    return segments
+
+
+def gap(bound, x, y):
+    return math.hypot(max(bound[0] - x, 0.0, x - bound[2]), max(bound[1] - y, 0.0, y - bound[3]))
+
+
 def coverage(block, clusters):
     core = box(block, block.getCoreArea())
+    rows = free_rows(block)
     macros = [(inst.getName(), inst.getMaster().getName(), reaching_edge(box(block, inst.getBBox()), core))
               for inst in block.getInsts() if inst.getMaster().isBlock()]
     bounds = []
@@ -234,8 +257,8 @@ def coverage(block, clusters):
                 for b in range(j - ring, j + ring + 1):
                     if b < 0 or b >= lines or (abs(a - i) != ring and abs(b - j) != ring):
                         continue
-                    for x1, y1, x2, y2 in buckets[a][b]:
-                        best = min(best, math.hypot(max(x1 - x, 0.0, x - x2), max(y1 - y, 0.0, y - y2)))
+                    for bound in buckets[a][b]:
+                        best = min(best, gap(bound, x, y))
             if best <= ring * BUCKET:
                 break
         return best
@@ -247,6 +270,7 @@ def coverage(block, clusters):
     misses = []
     two_port = {}
     inside_worst = {}
+    near_rows = {}
     points = 0
     for i in range(steps_x + 1):
         x = core[0] + i * (core[2] - core[0]) / steps_x
@@ -259,15 +283,24 @@ def coverage(block, clusters):
                 if distance > worst_outside[0]:
                     worst_outside = (distance, (x, y))
                 if distance > REACH:
-                    misses.append((distance, x, y, "outside macros"))
+                    misses.append((distance, x, y, "outside macros", None))
                 continue
             inside_worst[macro[0]] = max(inside_worst.get(macro[0], 0.0), distance)
             if distance <= REACH:
                 continue
+            # only a point that no row can bring within reach belongs to the centre band
             if macro[1] == TWO_PORT:
-                two_port.setdefault(macro[0], []).append((distance, x, y))
+                if macro[0] not in near_rows:
+                    reach = macro[2]
+                    near_rows[macro[0]] = [row for row in rows if gap(row, (reach[0] + reach[2]) / 2, (reach[1] + reach[3]) / 2)
+                                           <= REACH + math.hypot(reach[2] - reach[0], reach[3] - reach[1]) / 2]
+                row_distance = min((gap(row, x, y) for row in near_rows[macro[0]]), default=math.inf)
+                if row_distance > REACH and round(distance, 1) <= BAND_WORST:
+                    two_port.setdefault(macro[0], []).append((distance, x, y, row_distance))
+                else:
+                    misses.append((distance, x, y, f"inside {macro[0]}", row_distance))
             else:
-                misses.append((distance, x, y, f"inside {macro[0]}"))
+                misses.append((distance, x, y, f"inside {macro[0]}", None))
     return points, worst_outside, misses, two_port, inside_worst, macros
 
 
@@ -319,17 +352,23 @@ def main():
         bounds = next(m[2] for m in macros if m[0] == name)
         ys = [point[2] for point in points_missed]
         xs = [point[1] for point in points_missed]
+        rows_least = min(point[3] for point in points_missed)
         expect(False, f"{len(points_missed)} points inside {name} more than {REACH:.0f} um from a cluster, band y {min(ys):.1f} "
-               f"to {max(ys):.1f} um, x {min(xs):.1f} to {max(xs):.1f} um, worst {max(points_missed)[0]:.1f} um", "two-port-centre")
+               f"to {max(ys):.1f} um, x {min(xs):.1f} to {max(xs):.1f} um, worst {max(points_missed)[0]:.1f} um "
+               f"(listed up to {BAND_WORST:.1f}), each at least {rows_least:.1f} um from a row", "two-port-centre")
     if misses:
         groups = {}
-        for distance, x, y, place in misses:
-            group = groups.setdefault(place, [0, 0.0, None])
+        for distance, x, y, place, row_distance in misses:
+            group = groups.setdefault(place, [0, 0.0, None, []])
             group[0] += 1
             if distance > group[1]:
-                group[1], group[2] = distance, (x, y)
-        for place, (count, distance, (x, y)) in sorted(groups.items()):
-            expect(False, f"{count} points {place} more than {REACH:.0f} um from a cluster, worst {distance:.1f} um at ({x:.1f}, {y:.1f})", "coverage")
+                group[1:3] = distance, (x, y)
+            if row_distance is not None:
+                group[3].append(row_distance)
+        for place, (count, distance, (x, y), row_distances) in sorted(groups.items()):
+            rows_note = f", {min(row_distances):.1f} to {max(row_distances):.1f} um from a row" if row_distances else ""
+            expect(False, f"{count} points {place} more than {REACH:.0f} um from a cluster, worst {distance:.1f} um at "
+                   f"({x:.1f}, {y:.1f}){rows_note}", "coverage")
     for item, failure in failures:
         print(f"FAIL {item}: {failure}")
     print(f"{'SPARES FAIL' if failures else 'SPARES PASS'}: {len(failures)} failed")
