@@ -17,17 +17,17 @@ iqc_engine,timed_endpoints,27946
 iqc_engine,wire_length_um,3.97152e+06
 iqc_engine_respin,bench_sweep_cycles,90112
 iqc_engine_respin,bench_sweep_slots,88
-iqc_engine_respin,cell_area_um2,906852
+iqc_engine_respin,cell_area_um2,908976
 iqc_engine_respin,core_area_um2,3.28915e+06
 iqc_engine_respin,cycles_per_slot,1024
 iqc_engine_respin,die_area_um2,3.40311e+06
-iqc_engine_respin,excepted_endpoints,1938
+iqc_engine_respin,excepted_endpoints,1850
 iqc_engine_respin,exceptions,12
-iqc_engine_respin,hold_slack_ns,0.028794
+iqc_engine_respin,hold_slack_ns,0.02941
 iqc_engine_respin,max_delays_ns,18
 iqc_engine_respin,period_ns,8.138
-iqc_engine_respin,power_mw,73.1006
-iqc_engine_respin,setup_slack_ns,0.269019
-iqc_engine_respin,synth_cells,39303
-iqc_engine_respin,timed_endpoints,28051
-iqc_engine_respin,wire_length_um,3.9903e+06
+iqc_engine_respin,power_mw,73.6092
+iqc_engine_respin,setup_slack_ns,0.233491
+iqc_engine_respin,synth_cells,39283
+iqc_engine_respin,timed_endpoints,27962
+iqc_engine_respin,wire_length_um,3.9757e+06
