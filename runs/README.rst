@@ -368,9 +368,18 @@ parasitics, and route-2 and route-3 are sign-off's own extraction. DRC has been 
      - 0
      - router, DRC and LVS clean, no antenna net, no slew or capacitance pin; base SIGNOFF OPEN on the record alone before ``make record``
      - 906,852 um² of standard cells; 41 hold cells (670 um²); 73.1 mW; insertion 2.387 ns
+   * - route-13
+     - a18da3e, fresh clone, one ``make signoff``
+     - synthesis to GDS, whole sign-off of the base and the respin (register-port fields without reset)
+     - +0.387 at sign-off; respin +0.233
+     - 0
+     - +0.146 slow, +0.029 fast, both modes
+     - 0
+     - router, DRC and LVS clean, no antenna net, no slew or capacitance pin; base SIGNOFF FAIL on the record alone before ``make record``, then PASS with ``--release``; respin rtl check undecided on its default draw (tool row)
+     - 908,976 um² of standard cells; 90 hold cells (1,470 um²); 73.6 mW; insertion 2.444 ns
 
-Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``groute-1.rst`` (global-route repair on the merged estimate), ``tree-1.rst`` (clock-tree sizing, branch buffers and dummy loads), ``eco-2.rst`` (one optimization stage and one ECO stage, hold after the last full route), ``power-1.rst`` (clock gating of the measurement banks), ``route-10.rst`` (release 1.1's flow without the bank gates, from the floorplan to the base's sign-off), ``route-11.rst`` (the same with the bank gates, from synthesis), ``tree-2.rst`` (the split branch root behind a clock gate), ``route-12.rst`` (release 1.1 from a fresh clone, against release 1.0), ``route-2.rst`` (channels,
+Records: ``synth-1.rst`` (cell count and LANES), ``place-1.rst`` (placement series), ``cts-1.rst`` (clock trees, route-1 and groute-2), ``cts-2.rst`` (the clock tree from the floorplan), ``correlation-1.rst`` (global-route estimates against sign-off), ``correlation-2.rst`` (the same on route-9, and the merged estimate), ``eco-1.rst`` (post-route repair on extracted parasitics), ``respin-trial.rst`` (the metal respin on route-3), ``route-5.rst`` (the closure changes from the floorplan), ``route-7.rst`` (bank control at the channel mouths, the post-route round, the fix stage and the sign-off of both revisions), ``route-8.rst`` (clock-pin slew, capacitance, antenna and corridor at their causes, the fix stage's four tries and the sign-off of both revisions), ``route-9.rst`` (route-8's fix stage traced, the fix stage at its causes, the touch stage and the sign-off of both revisions), ``groute-1.rst`` (global-route repair on the merged estimate), ``tree-1.rst`` (clock-tree sizing, branch buffers and dummy loads), ``eco-2.rst`` (one optimization stage and one ECO stage, hold after the last full route), ``power-1.rst`` (clock gating of the measurement banks), ``route-10.rst`` (release 1.1's flow without the bank gates, from the floorplan to the base's sign-off), ``route-11.rst`` (the same with the bank gates, from synthesis), ``tree-2.rst`` (the split branch root behind a clock gate), ``route-12.rst`` (release 1.1 from a fresh clone, against release 1.0), ``route-13.rst`` (the register-port fields without reset, and the tightened spare check), ``route-2.rst`` (channels,
 reserves, global-route repair, detailed routing and the whole sign-off of route-2 and route-3), ``late-change-trial.rst`` (both late
 changes on the placed database), ``mutants-1.rst`` (mutant survivors and the bench checks that answer them). ``place.png`` is the placement of place-1g, drawn by
 ``make picture``: macros in blue, flip-flops in red, other cells in green, blockages hatched. ``route.png`` is the
-routed GDS of route-12 (release 1.1), drawn by ``make route-picture`` with the kit's layer colours.
+routed GDS of route-13, drawn by ``make route-picture`` with the kit's layer colours.

@@ -2,19 +2,49 @@
 
 Colymbus-IQC is the IQ-imbalance calibration engine of a four-chain cellular transceiver, on IHP SG13G2 at 122.88 MHz. It measures looped-back transmit tones and their images with sliding-DFT lanes, fits a 16-tap widely linear compensator for each chain and gain state, and writes the coefficients to the receive front end. It also carries the transmit path's 256-bit bus through one register stage. The level is `iqc_engine`, one flat block with 13 SRAM macros. The design has no hierarchy of hardened blocks, so flat timing across a hierarchy does not apply.
 
-<img src="runs/route.png" width="320" alt="routed layout of run route-12">
+<img src="runs/route.png" width="320" alt="routed layout of run route-13">
 
-Routed layout of run route-12, release 1.1 (`make route-picture`): delay lines in the south-west, banks in the north-west, the coefficient SRAM between them, logic to the east with bank control at the mouths of the bank channels, and the pass-through corridor along the east edge with its register at half height.
+Routed layout of run route-13 (`make route-picture`): delay lines in the south-west, banks in the north-west, the coefficient SRAM between them, logic to the east with bank control at the mouths of the bank channels, and the pass-through corridor along the east edge with its register at half height.
 
 ## State
 
-**Release 1.1 is signed off: SIGNOFF PASS for `iqc_engine` and `iqc_engine_respin` on route-12, both also with `--release`. Release 1.1 is commit 6acdf16. Release 1.0 stays buildable.**
+**The base revision of route-13 is signed off: SIGNOFF PASS for `iqc_engine` with `--release`. Its metal respin is not signed off: `iqc_engine_respin` reads SIGNOFF OPEN on one row, a sign-off check that its default draw could not decide (below).** Route-13 carries the register-port fix: no reset clears the held request fields of the register crossing, so a register reset can no longer turn a write already crossing into another access (`runs/route-13.rst`). Release 1.1 (commit 6acdf16, route-12) does not have that fix. Release 1.0 (commit 4588edd, route-9) stays buildable.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 6acdf16 with an empty HOME in 14 min 34 s.
+### Route-13
 
-Release 1.0 is commit 4588edd (route-9). To rebuild it, check out 4588edd in a fresh clone and run `FLOW_THREADS=14 make signoff` (3 h 56 min from an empty build folder). Since the lock gained release 1.1's goals after it, that rebuild now fails only the lock check.
+Route-13 is `FLOW_THREADS=14 make signoff` in a fresh clone of a18da3e with an empty build folder, every stage built there from synthesis to the respin's sign-off in one invocation (3 h 0 min, 12:03 to 15:03 UTC; CI ran beside it for the first 33 minutes). The commits after a18da3e change tests, documents, the spare check, `signoff/pending`, the Makefile's test targets and `runs/`, and no input of a flow stage. The base's sign-off inside that run failed only the record, against route-12's figures. `runs/signoff.csv` then took route-13's figures, and `signoff run signoff/iqc_engine.toml --release` gave SIGNOFF PASS (30 checks, frozen, rebuilt, levels and faults not applicable) at commit 428d4d2, in the same clone on the same databases.
+
+The respin, rebuilt on route-13's final database: no cell added, moved or resized, 66 nets routed again, carry-in +1.705 ns at the slow corner without case analysis, equivalence with the patched RTL and the base-layer XOR pass, and the XOR fails on a moved cell, as it must. At commit 773be07, `signoff run signoff/iqc_engine_respin.toml --release` passed 30 checks, the record, the frozen layout and the zero-change goals among them, and failed only the rtl check, which stopped with an error on its default draw (the tool row below). Without `--release` the same run reads SIGNOFF OPEN on that row.
+
+| figure | goal | release 1.1 (route-12) | route-13 |
+|---|---|---|---|
+| setup, slow / typical / fast | at least +0.2 ns slow | +0.269 / +2.619 / +2.989 ns | +0.387 / +2.285 / +2.756 ns (worst of register and output paths) |
+| hold, slow / typical / fast, both modes | met | +0.189 / +0.100 / +0.029 ns | +0.146 / +0.076 / +0.029 ns |
+| cell area | at most 910,000 um² | 906,852 um² | **908,976 um², met** |
+| hold cells | | 41 (670 um²) | 90 (1,470 um²) |
+| power, typical, workload | at most 78 mW | 73.1 mW | **73.6 mW, met** |
+| clock / sequential / combinational / macro power | | 15.6 / 22.2 / 11.8 / 23.5 mW | 16.0 / 22.2 / 11.9 / 23.5 mW |
+| worst data-pin transition, slow | 1.263 ns | 1.150 ns; SRAM inputs 0.577 ns against 0.595 | 1.222 ns; SRAM inputs 0.577 ns against 0.595 |
+| clock insertion on extraction | at most 2.5 ns slow | 2.387 ns | 2.444 ns, none over |
+| port registers from the mean, clock-pin slew | 0.25 ns, 150 ps typical | 0.240 ns, 131.4 ps | 0.170 ns, 120.3 ps |
+| C1, stage's estimate against sign-off | within about 0.2 ns | -0.138 ns | -0.018 ns |
+| static IR drop | 2.5% | 0.126% | 0.121% |
+| DRC, LVS, antenna, routing | clean | clean | clean |
+| respin: setup slow, carry-in | carry-in at least 1 ns | +0.269 ns, +1.462 ns | +0.233 ns, +1.705 ns |
+| sign-off | SIGNOFF PASS | PASS, both revisions, `--release` | base PASS with `--release`; respin OPEN on one tool row |
+
+Open in route-13, in `signoff/pending` or listed here:
+
+- **The respin's rtl check** (`iqc_engine_respin:rtl:run`, a 'tool:' row): with the default draw, none of the check's 64 random runs of 20,000 cycles starts a sweep, which needs a write of START through the register crossing, so nothing behind the retimed lane step moves and the check stops with an error. With `--seed 2`, another draw for a review, the same check passed with 0 differences in 64 runs, and the base's default draw passes with the same lane RTL. `make respin-equivalence` (the respin's netlist against the synthesized patched RTL) and sign-off's gatesim, whose bench runs the lanes on the respin's netlist, stand in. The respin is not signed off until the check decides on its own draw.
+- **Spares** (pending rows): the centre bands of the four two-port macros, whose points no row can bring within 100 um, lie up to 131.2 um from a cluster. Beside them, 1,112 points of the same macros lie 100 to 115.4 um from a cluster although a row lies 75.6 to 99.8 um away: the clusters along the long edges of the delay-line macros stand about 140 um apart. While that coverage row stands, `scripts/listed.py` accepts every coverage failure of the spare check, so a new one shows only in its printed figures; `make spares-fault` shows that the check itself still fails such a point. After the respin, the two status clusters keep no spare flop.
+- **Small margins:** cell area 1,024 um² under its goal, the slowest data transition 1.222 ns against 1.263, the worst SRAM input 0.577 ns against 0.595 ns, and hold +0.029 ns at the fast corner.
+- **Long SRAM-input nets:** the ECO stage sizes their drivers with 15% in hand and does not repeat the wire.
+- **The respin step's own timing** (platform's nominal extraction rules, two corners in one session) reads +0.022 ns setup and -0.018 ns hold, where sign-off passes at every corner on its own extraction. The cause has not been examined.
+- **Mutants:** the draw on the changed RTL leaves six survivors, among them `reg_port.sv` line 54 (`settle_seen` inverted) and `reg_bridge.sv` line 64 (`if (req_seen)` stuck at 1 in the logic of `acc_addr`); the bars are met (90% of 30, 85% of 20 control).
 
 ### Release 1.1
+
+Release 1.1 is commit 6acdf16: SIGNOFF PASS for `iqc_engine` and `iqc_engine_respin` on route-12, both also with `--release`. CI passed on a clean clone of 6acdf16 with an empty HOME in 14 min 34 s. Release 1.0 is commit 4588edd (route-9). To rebuild it, check out 4588edd in a fresh clone and run `FLOW_THREADS=14 make signoff` (3 h 56 min from an empty build folder). Since the lock gained release 1.1's goals after it, that rebuild now fails only the lock check.
 
 Release 1.1 recovers area and power on the base and closes release 1.0's weaknesses at their causes. The flow has these changes, each with its run record in `runs/`:
 
@@ -98,7 +128,7 @@ Closed in route-8 and held in route-9: clock-pin slew (C3), antenna (C7), corrid
 
 ## RTL freeze
 
-The RTL was frozen at commit 5494810 for release 1.0. Release 1.1 changes `rtl/` once, for the clock gating of the measurement banks, with route-9's sign-off power as its reason (`runs/power-1.rst`, design review P1). A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 5494810 for release 1.0. Release 1.1 changes `rtl/` once, for the clock gating of the measurement banks, with route-9's sign-off power as its reason (`runs/power-1.rst`, design review P1). Route-13 changes `rtl/reg_port.sv` once more, so that no reset clears the held request fields, with the crossing bench's failure as its reason (`runs/route-13.rst`). A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Test command
 
@@ -108,16 +138,17 @@ The RTL was frozen at commit 5494810 for release 1.0. Release 1.1 changes `rtl/`
 - `signoff run signoff/iqc_engine.toml --only lock,design,bench`, then `--only mutants` and `--only coverage`;
 - the bench's workload and lanes runs at three and five lanes, outside sign-off (`scripts/lane_count_sim.sh`);
 - `scripts/xcheck.py`, a four-state Icarus simulation in which no control output is unknown after either reset;
+- the crossing bench (`make crossing`, `tests/crossing/reg_reset_tb.sv` in Icarus): `reg_port` and `reg_bridge` joined through per-bit wire delays inside the 8 ns maximum delay, with `reg_rst_n` swept across writes and reads in 0.5 ns steps; every core access must be the issued one exactly or none. `make crossing-fault` applies `tests/crossing/reset_fields.patch` (the held fields under reset again) to a copy and requires the bench to fail;
 - the flow through detailed placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply;
 - `signoff run --early` on the placed database;
-- `scripts/check_floorplan.py` (utilization, outline, halos, corridor, pin sides and pass-through columns, the single register stage, macro orientation, scan chains and their lockup latch, routing layers) and `scripts/check_spares.py` (spare area, coverage, cluster mix), each through `scripts/listed.py`, which passes only when every failed item of the check has its row in `signoff/pending` and every such row has a failure under it;
+- `scripts/check_floorplan.py` (utilization, outline, halos, corridor, pin sides and pass-through columns, the single register stage, macro orientation, scan chains and their lockup latch, routing layers) and `scripts/check_spares.py` (spare area, coverage, cluster mix), each through `scripts/listed.py`, which passes only when every failed item of the check has its row in `signoff/pending` and every such row has a failure under it. `make spares-fault` removes the clusters at the pin edge of one delay-line macro and requires `check_spares.py` to fail there as coverage, beyond the centre band's figure;
 - `scripts/scan_shift_sim.py`, which shifts a pattern through all eight chains of the placed netlist in Icarus;
 - a check that `signoff/iqc_engine.power.toml` matches its generator, `scripts/feed_points.py`.
 
-`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route optimization (`make optimize`: repair on extracted parasitics, then every signal net routed again), the ECO stage (`make eco`: hold, setup, slew and capacitance on the optimization's extraction, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation), the whole `signoff run` of the base, and `make correlation`, which times the final database on sign-off's SPEF and on the flow's estimates (closure item C1, `scripts/correlation.py` through `scripts/listed.py`). It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets, on placement estimates (`scripts/clock_reports.sh`). `make final-clock-report`, part of `make signoff`, does the same on the final database with sign-off's extraction at each corner. `make slew-report` lists the ten worst data-pin transitions of the final database on sign-off's extraction at each corner (`flow/slew_report.tcl`, a figure for the records, no check), and `make cell-groups` gives cells, area and power by group from sign-off's instance powers (`scripts/cell_groups.py`, which stops on an instance that no group takes). `make groute-estimate` reports the global-route stage's database on the flow's estimate and on the merged one (`runs/correlation-2.rst`). `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`; route-10 ran at 8, route-11 at 6, route-12 at 14. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The optimization and ECO stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
+`make signoff` rebuilds every result from a clean checkout: the stages through routing, the post-route optimization (`make optimize`: repair on extracted parasitics, then every signal net routed again), the ECO stage (`make eco`: hold, setup, slew and capacitance on the optimization's extraction, with only the changed nets routed again), the final database and GDS, the hand-off views, then the project's own checks on the routed design (the floorplan and spare scripts with `--tree`, the scan shift simulation on the final netlist, the four-state simulation), the whole `signoff run` of the base, and `make correlation`, which times the final database on sign-off's SPEF and on the flow's estimates (closure item C1, `scripts/correlation.py` through `scripts/listed.py`). It then builds the metal respin on the base's final database (`make respin-checks`: the patched copy and its generated cases, the traced nets, the incremental route, the carry-in report, equivalence, the base-layer XOR and its moved-cell test, the scan shift and the spare check) and runs the whole sign-off of `signoff/iqc_engine_respin.toml`. It fails if either revision fails. `make clock-report` measures the tree at the slow, typical and fast corners against the specification's targets, on placement estimates (`scripts/clock_reports.sh`). `make final-clock-report`, part of `make signoff`, does the same on the final database with sign-off's extraction at each corner. `make slew-report` lists the ten worst data-pin transitions of the final database on sign-off's extraction at each corner (`flow/slew_report.tcl`, a figure for the records, no check), and `make cell-groups` gives cells, area and power by group from sign-off's instance powers (`scripts/cell_groups.py`, which stops on an instance that no group takes). `make groute-estimate` reports the global-route stage's database on the flow's estimate and on the merged one (`runs/correlation-2.rst`). `make cts`, `make groute`, `make route`, `make gds` and `make handoff` stop at their stage. Every stage saves a database under `build/iqc_engine/` and is redone only when the content of its inputs changes. The flow runs with eight threads unless `FLOW_THREADS` says otherwise; route-8 and route-9 ran every stage with `FLOW_THREADS=14`, so their figures are those of `FLOW_THREADS=14 make signoff`; route-10 ran at 8, route-11 at 6, route-12 and route-13 at 14. Runs at one thread count repeat: a clone of 56a00d8 rebuilt synthesis through the post-route round with the same netlist and the same round figures as route-8's build. The optimization and ECO stages share `flow/post_route.tcl`. `signoff run --record` wrote the figures in `runs/signoff.csv` (route-9's release runs, written by `make record`); `make record` writes them from the two report.json files (`scripts/record_figures.py`).
 
 ## Tools
 
-- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. Release 1.0's whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. Release 1.1's whole runs are route-12's (`runs/route-12.rst`). Route-10's and route-11's base sign-offs, on earlier states of release 1.1's flow, are SIGNOFF FAIL (`runs/route-10.rst`, `runs/route-11.rst`). For release 1.0, `make signoff` in a fresh clone gave the same verdicts and figures as route-9 (`runs/route-9.rst`).
+- The machine's `signoff` command is the project's sign-off. Only its SIGNOFF PASS counts as signed off. Release 1.0's whole runs are route-9's: SIGNOFF PASS for the base, SIGNOFF PASS for the respin, both again with `--release`. Release 1.1's whole runs are route-12's (`runs/route-12.rst`). Route-13's are in `runs/route-13.rst`: SIGNOFF PASS for the base with `--release`, and SIGNOFF OPEN for the respin on a 'tool:' row, where its rtl check's default draw could not decide the retimed lane step. Route-10's and route-11's base sign-offs, on earlier states of release 1.1's flow, are SIGNOFF FAIL (`runs/route-10.rst`, `runs/route-11.rst`). For release 1.0, `make signoff` in a fresh clone gave the same verdicts and figures as route-9 (`runs/route-9.rst`).
 - Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog 13, as installed; KLayout for the stream and the pictures; the IHP SG13G2 kit in `$PDK_ROOT`.
 - Python 3 with NumPy and pytest.
