@@ -259,7 +259,8 @@ floorplan-check: place
 spares-check: place
 	$(LISTED) spares-check -- $(PYTHON) scripts/check_spares.py $(BUILD)/place.odb
 
-# the spare check must fail inside a two-port macro once the clusters at its pin edge are gone
+# the spare check, run through listed.py with signoff/pending as in CI, must fail on coverage once the
+# clusters at the pin edge of a two-port macro, or those farthest from every macro, are gone
 spares-fault: place
 	$(PYTHON) scripts/spares_fault.py $(BUILD)/place.odb $(BUILD)/spares_fault
 

@@ -124,9 +124,10 @@ run names, and model tests are the functions of ``model/test_model.py``. A run m
      - The macro stacks break the 100 um spare-cell limit, because the gaps between back-to-back macros have no rows.
      - low
      - Rows with spare clusters in the gaps between back-to-back macros. Every core point is measured, and only the
-       centre bands of the two-port macros are listed as a miss.
-     - ``scripts/check_spares.py``, in CI (run place-1g and later). The centre bands (131.2 um) fail the script and
-       stand in the pending list, held there by ``scripts/listed.py`` (closure item C9).
+       centre bands of the two-port macros and the strips beside them are listed as misses.
+     - ``scripts/check_spares.py``, in CI (run place-1g and later). The centre bands (131.2 um) and the strips beside
+       them (115.4 um) fail the script and stand in the pending list, held there by ``scripts/listed.py`` (closure
+       item C9).
    * - P1
      - Route-9's sign-off power has 1,108 bank registers on the free clock (5.25 mW of the 86.4 mW, mostly
        clock-pin power: ``macro_din`` 1.36, ``bank_data`` 1.28, ``macro_addr`` 0.32 and the result pipeline about

@@ -900,9 +900,11 @@ cell area.
 
 The spare script measures the distance to the nearest cluster for every core point, inside the macros included. A
 point at the centre line of a two-port macro lies 109.9 um from its nearest edge and 10 um more from the nearest row,
-so a band along the centre of each delay-line macro cannot come within 100 um of a cluster. The script lists exactly
-those bands, the points that no row can bring within 100 um, as a miss up to 131.2 um from a cluster, and every other
-point as covered or not.
+so a band along the centre of each delay-line macro cannot come within 100 um of a cluster. The script lists those
+bands, the points that no row can bring within 100 um, as a miss up to 131.2 um from a cluster. It lists the other
+points of the two-port macros that lie more than 100 um from a cluster, beside the bands, as a second miss up to
+115.4 um: a row lies within 100 um of each, but the clusters along the long edges of those macros stand too far
+apart to reach them. Any other point farther than 100 um from every cluster fails the script.
 
 Late changes
 ------------

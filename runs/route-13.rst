@@ -160,6 +160,34 @@ from a cluster, with a row 75.6 to 99.8 um away. ``make spares-fault`` removes f
 delay line 0 and reads a coverage failure there at 196.6 um, where the previous script listed the same points under
 the two-port item.
 
+Spare check, split listed items
+-------------------------------
+
+After route-13 the strips beside the centre bands moved from the ``coverage`` item to an item of their own,
+``two-port-side``, which takes only points inside the four two-port macros up to 115.4 um, so that no pending row
+lists ``coverage``. The changed ``scripts/check_spares.py`` was run on route-13's placed and final databases and on
+its respin, without a new layout. Each gives the same points as before: 1,008 band points a macro, worst 131.2 um,
+100.6 to 119.8 um from a row, and 284, 274, 283 and 271 strip points (1,112), worst 115.4, 112.9, 114.2 and
+112.9 um, 75.6 to 99.8 um from a row; the respin adds its two ``flops`` failures. Through ``scripts/listed.py`` all
+three read OPEN on their rows. ``make spares-fault``, run on route-13's placed database with the new rows, fails the
+check through ``listed.py`` in both of its cases:
+
+.. code-block:: text
+
+   FAIL coverage: 1073 points inside u_measure_path.line\[0\].delay_line.memory.macro more than 100 um from a cluster, worst 196.6 um at (410.3, 234.9), 14.9 to 114.8 um from a row
+   FAIL coverage: 751 points inside u_measure_path.line\[1\].delay_line.memory.macro more than 100 um from a cluster, worst 190.4 um at (420.3, 389.7), 13.3 to 118.2 um from a row
+   FAIL coverage: 548 points outside macros more than 100 um from a cluster, worst 187.1 um at (415.3, 269.8)
+   spares-check: 3 failures of item coverage are not listed under spares-check/coverage
+   FAIL coverage: 1533 points outside macros more than 100 um from a cluster, worst 274.1 um at (1495.2, 15.1)
+   spares-check: 1 failures of item coverage are not listed under spares-check/coverage
+   SPARES FAULT PASS: through listed.py and signoff/pending the check fails inside u_measure_path.line\[0\].delay_line.memory.macro at 196.6 um and outside macros at 274.1 um
+
+With the previous rows (``coverage`` listed), the same fault script fails, since ``listed.py`` then stops on
+the unlisted ``two-port-side`` item and not on coverage.
+
+The respin's rtl check was run again on route-13's respin with signoff 1.6d (``--only rtl``, default draw): it
+stopped with the same error, so its 'tool:' row stands.
+
 The respin
 ----------
 

@@ -18,8 +18,9 @@ REACH = 100.0
 STEP = 5.0
 BUCKET = 50.0
 TWO_PORT = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-# the worst distance of the two-port centre bands that signoff/pending lists
-BAND_WORST = 131.2
+# the worst distances that signoff/pending lists inside the two-port macros: the centre
+# bands, which no row brings within REACH, and the strips beside them, which a row does
+LISTED_WORST = {"two-port-centre": 131.2, "two-port-side": 115.4}
 SKIPPED = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 FLOP = "sg13g2_sdfrbpq_1"
 TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
@@ -268,7 +269,7 @@ def coverage(block, clusters):
     steps_y = int(math.ceil((core[3] - core[1]) / STEP))
     worst_outside = (0.0, None)
     misses = []
-    two_port = {}
+    listed = {item: {} for item in LISTED_WORST}
     inside_worst = {}
     near_rows = {}
     points = 0
@@ -288,20 +289,22 @@ def coverage(block, clusters):
             inside_worst[macro[0]] = max(inside_worst.get(macro[0], 0.0), distance)
             if distance <= REACH:
                 continue
-            # only a point that no row can bring within reach belongs to the centre band
+            # inside a two-port macro, a point that no row can bring within reach is in the centre band,
+            # any other is beside it; each is listed only up to its item's figure
             if macro[1] == TWO_PORT:
                 if macro[0] not in near_rows:
                     reach = macro[2]
                     near_rows[macro[0]] = [row for row in rows if gap(row, (reach[0] + reach[2]) / 2, (reach[1] + reach[3]) / 2)
                                            <= REACH + math.hypot(reach[2] - reach[0], reach[3] - reach[1]) / 2]
                 row_distance = min((gap(row, x, y) for row in near_rows[macro[0]]), default=math.inf)
-                if row_distance > REACH and round(distance, 1) <= BAND_WORST:
-                    two_port.setdefault(macro[0], []).append((distance, x, y, row_distance))
+                item = "two-port-centre" if row_distance > REACH else "two-port-side"
+                if round(distance, 1) <= LISTED_WORST[item]:
+                    listed[item].setdefault(macro[0], []).append((distance, x, y, row_distance))
                 else:
                     misses.append((distance, x, y, f"inside {macro[0]}", row_distance))
             else:
                 misses.append((distance, x, y, f"inside {macro[0]}", None))
-    return points, worst_outside, misses, two_port, inside_worst, macros
+    return points, worst_outside, misses, listed, inside_worst, macros
 
 
 def main():
@@ -338,7 +341,7 @@ def main():
         clusters = {name: [inst for inst in insts if inst not in used.get(name, [])] for name, insts in clusters.items()}
         clusters = {name: insts for name, insts in clusters.items() if insts}
     spare, other, share = check_area(block, clusters)
-    points, worst_outside, misses, two_port, inside_worst, macros = coverage(block, clusters)
+    points, worst_outside, misses, listed, inside_worst, macros = coverage(block, clusters)
 
     print(f"spares: {len(clusters)} clusters, {spare:.0f} um2, {100 * share:.2f}% of the {other:.0f} um2 of non-spare standard cells "
           f"({100 * spare / (spare + other):.2f}% of all standard cells), {stitched} flops in scan chains")
@@ -346,16 +349,17 @@ def main():
     print(f"coverage: {points} core points on a {STEP:.0f} um grid, worst outside macros {worst_outside[0]:.1f} um"
           + (f" at ({where[0]:.1f}, {where[1]:.1f})" if where else ""))
     for name, _, bounds in sorted(macros):
-        if name in inside_worst and name not in two_port:
+        if name in inside_worst and not any(name in by_macro for by_macro in listed.values()):
             print(f"  inside {name}: worst {inside_worst[name]:.1f} um")
-    for name, points_missed in sorted(two_port.items()):
-        bounds = next(m[2] for m in macros if m[0] == name)
-        ys = [point[2] for point in points_missed]
-        xs = [point[1] for point in points_missed]
-        rows_least = min(point[3] for point in points_missed)
-        expect(False, f"{len(points_missed)} points inside {name} more than {REACH:.0f} um from a cluster, band y {min(ys):.1f} "
-               f"to {max(ys):.1f} um, x {min(xs):.1f} to {max(xs):.1f} um, worst {max(points_missed)[0]:.1f} um "
-               f"(listed up to {BAND_WORST:.1f}), each at least {rows_least:.1f} um from a row", "two-port-centre")
+    for item, by_macro in listed.items():
+        for name, points_missed in sorted(by_macro.items()):
+            ys = [point[2] for point in points_missed]
+            xs = [point[1] for point in points_missed]
+            row_distances = [point[3] for point in points_missed]
+            expect(False, f"{len(points_missed)} points inside {name} more than {REACH:.0f} um from a cluster, y {min(ys):.1f} "
+                   f"to {max(ys):.1f} um, x {min(xs):.1f} to {max(xs):.1f} um, worst {max(points_missed)[0]:.1f} um "
+                   f"(listed up to {LISTED_WORST[item]:.1f}), {min(row_distances):.1f} to {max(row_distances):.1f} um from a row",
+                   item)
     if misses:
         groups = {}
         for distance, x, y, place, row_distance in misses:

@@ -38,7 +38,7 @@ CI (`.ci/run`, which calls `make ci`) passed on a clean clone of c31aefc with an
 Open in route-13, in `signoff/pending` or listed here:
 
 - **The respin's rtl check** (`iqc_engine_respin:rtl:run`, a 'tool:' row): with the default draw, none of the check's 64 random runs of 20,000 cycles starts a sweep, which needs a write of START through the register crossing, so nothing behind the retimed lane step moves and the check stops with an error. With `--seed 2`, another draw for a review, the same check passed with 0 differences in 64 runs, and the base's default draw passes with the same lane RTL. `make respin-equivalence` (the respin's netlist against the synthesized patched RTL) and sign-off's gatesim, whose bench runs the lanes on the respin's netlist, stand in. The respin is not signed off until the check decides on its own draw.
-- **Spares** (pending rows): the centre bands of the four two-port macros, whose points no row can bring within 100 um, lie up to 131.2 um from a cluster. Beside them, 1,112 points of the same macros lie 100 to 115.4 um from a cluster although a row lies 75.6 to 99.8 um away: the clusters along the long edges of the delay-line macros stand about 140 um apart. While that coverage row stands, `scripts/listed.py` accepts every coverage failure of the spare check, so a new one shows only in its printed figures; `make spares-fault` shows that the check itself still fails such a point. After the respin, the two status clusters keep no spare flop.
+- **Spares** (pending rows): the centre bands of the four two-port macros, whose points no row can bring within 100 um, lie up to 131.2 um from a cluster (`two-port-centre`). Beside them, 1,112 points of the same macros lie 100 to 115.4 um from a cluster although a row lies 75.6 to 99.8 um away (`two-port-side`): the clusters along the long edges of the delay-line macros stand about 140 um apart. Each item takes only points inside the two-port macros and up to its figure; any other far point fails as `coverage`, which no row lists. After the respin, the two status clusters keep no spare flop.
 - **Small margins:** cell area 1,024 um² under its goal, the slowest data transition 1.222 ns against 1.263, the worst SRAM input 0.577 ns against 0.595 ns, and hold +0.029 ns at the fast corner.
 - **Long SRAM-input nets:** the ECO stage sizes their drivers with 15% in hand and does not repeat the wire.
 - **The respin step's own timing** (platform's nominal extraction rules, two corners in one session) reads +0.022 ns setup and -0.018 ns hold, where sign-off passes at every corner on its own extraction. The cause has not been examined.
@@ -143,7 +143,7 @@ The RTL was frozen at commit 5494810 for release 1.0. Release 1.1 changes `rtl/`
 - the crossing bench (`make crossing`, `tests/crossing/reg_reset_tb.sv` in Icarus): `reg_port` and `reg_bridge` joined through per-bit wire delays inside the 8 ns maximum delay, with `reg_rst_n` swept across writes and reads in 0.5 ns steps; every core access must be the issued one exactly or none. `make crossing-fault` applies `tests/crossing/reset_fields.patch` (the held fields under reset again) to a copy and requires the bench to fail;
 - the flow through detailed placement (`make place`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply;
 - `signoff run --early` on the placed database;
-- `scripts/check_floorplan.py` (utilization, outline, halos, corridor, pin sides and pass-through columns, the single register stage, macro orientation, scan chains and their lockup latch, routing layers) and `scripts/check_spares.py` (spare area, coverage, cluster mix), each through `scripts/listed.py`, which passes only when every failed item of the check has its row in `signoff/pending` and every such row has a failure under it. `make spares-fault` removes the clusters at the pin edge of one delay-line macro and requires `check_spares.py` to fail there as coverage, beyond the centre band's figure;
+- `scripts/check_floorplan.py` (utilization, outline, halos, corridor, pin sides and pass-through columns, the single register stage, macro orientation, scan chains and their lockup latch, routing layers) and `scripts/check_spares.py` (spare area, coverage, cluster mix), each through `scripts/listed.py`, which passes only when every failed item of the check has its row in `signoff/pending` and every such row has a failure under it. `make spares-fault` removes the clusters at the pin edge of one delay-line macro, then those farthest from every macro in the open core, and each time runs the spare check through `scripts/listed.py` with `signoff/pending`, as CI does, and requires it to fail on `coverage` beyond the listed figures;
 - `scripts/scan_shift_sim.py`, which shifts a pattern through all eight chains of the placed netlist in Icarus;
 - a check that `signoff/iqc_engine.power.toml` matches its generator, `scripts/feed_points.py`.
 
