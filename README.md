@@ -12,9 +12,9 @@ Routed layout of run route-13 (`make route-picture`): delay lines in the south-w
 
 ### Route-13
 
-Route-13 is `FLOW_THREADS=14 make signoff` in a fresh clone of a18da3e with an empty build folder, every stage built there from synthesis to the respin's sign-off in one invocation (3 h 0 min, 12:03 to 15:03 UTC; CI ran beside it for the first 33 minutes). The commits after a18da3e change tests, documents, the spare check, `signoff/pending`, the Makefile's test targets and `runs/`, and no input of a flow stage. The base's sign-off inside that run failed only the record, against route-12's figures. `runs/signoff.csv` then took route-13's figures, and `signoff run signoff/iqc_engine.toml --release` gave SIGNOFF PASS (30 checks, frozen, rebuilt, levels and faults not applicable) at commit 428d4d2, in the same clone on the same databases, and again at commit c31aefc (report.json: release true, nothing not run).
+Route-13 is `FLOW_THREADS=14 make signoff` in a fresh clone of a18da3e with an empty build folder, every stage built there from synthesis to the respin's sign-off in one invocation (3 h 0 min, 12:03 to 15:03 UTC; CI ran beside it for the first 33 minutes). The commits after a18da3e change tests, documents, the spare check, `signoff/pending`, the Makefile's test targets and `runs/`, and no input of a flow stage. The base's sign-off inside that run failed only the record, against route-12's figures. `runs/signoff.csv` then took route-13's figures, and `signoff run signoff/iqc_engine.toml --release` gave SIGNOFF PASS (30 checks, frozen, rebuilt, levels and faults not applicable) at commit 428d4d2, in the same clone on the same databases, again at commit c31aefc, and again at commit 41c097f (report.json: release true, nothing not run).
 
-The respin, rebuilt on route-13's final database: no cell added, moved or resized, 66 nets routed again, carry-in +1.705 ns at the slow corner without case analysis, equivalence with the patched RTL and the base-layer XOR pass, and the XOR fails on a moved cell, as it must. At commit 773be07, `signoff run signoff/iqc_engine_respin.toml --release` passed 30 checks, the record, the frozen layout and the zero-change goals among them, and failed only the rtl check, which stopped with an error on its default draw (the tool row below). Without `--release` the same run reads SIGNOFF OPEN on that row.
+The respin, rebuilt on route-13's final database: no cell added, moved or resized, 66 nets routed again, carry-in +1.705 ns at the slow corner without case analysis, equivalence with the patched RTL and the base-layer XOR pass, and the XOR fails on a moved cell, as it must. At commit 773be07, `signoff run signoff/iqc_engine_respin.toml --release` passed 30 checks, the record, the frozen layout and the zero-change goals among them, and failed only the rtl check, which stopped with an error on its default draw (the tool row below). Without `--release` the same run reads SIGNOFF OPEN on that row. The rtl check alone (`--only rtl`, default draw) stopped with the same error again at commit aee88f7.
 
 | figure | goal | release 1.1 (route-12) | route-13 |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The respin, rebuilt on route-13's final database: no cell added, moved or resize
 | respin: setup slow, carry-in | carry-in at least 1 ns | +0.269 ns, +1.462 ns | +0.233 ns, +1.705 ns |
 | sign-off | SIGNOFF PASS | PASS, both revisions, `--release` | base PASS with `--release`; respin OPEN on one tool row |
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of c31aefc with an empty HOME in 27 min 26 s, with the base's release run beside it on the same cores; the later commits change only the README.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 41c097f with an empty HOME in 30 min 13 s, with the base's release run beside it on the same cores; the later commits change only the README.
 
 Open in route-13, in `signoff/pending` or listed here:
 
